@@ -26,6 +26,52 @@ workload = "test=virus"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 
+# Supply sources: the 36 bumps of the package's 50 um checkerboard. Each pad
+# lands on its net's M9 strap over 16 um, given as five points along the
+# strap under it, one row of points per bump. The positions are those of the
+# bump pins that flow/fabric/bumps.tcl places.
+[power.sources]
+VDD = [
+  ["M9", 22.0, 19.0], ["M9", 22.0, 22.0], ["M9", 22.0, 25.0], ["M9", 22.0, 28.0], ["M9", 22.0, 31.0],
+  ["M9", 122.0, 19.0], ["M9", 122.0, 22.0], ["M9", 122.0, 25.0], ["M9", 122.0, 28.0], ["M9", 122.0, 31.0],
+  ["M9", 222.0, 19.0], ["M9", 222.0, 22.0], ["M9", 222.0, 25.0], ["M9", 222.0, 28.0], ["M9", 222.0, 31.0],
+  ["M9", 322.0, 19.0], ["M9", 322.0, 22.0], ["M9", 322.0, 25.0], ["M9", 322.0, 28.0], ["M9", 322.0, 31.0],
+  ["M9", 422.0, 19.0], ["M9", 422.0, 22.0], ["M9", 422.0, 25.0], ["M9", 422.0, 28.0], ["M9", 422.0, 31.0],
+  ["M9", 72.0, 69.0], ["M9", 72.0, 72.0], ["M9", 72.0, 75.0], ["M9", 72.0, 78.0], ["M9", 72.0, 81.0],
+  ["M9", 172.0, 69.0], ["M9", 172.0, 72.0], ["M9", 172.0, 75.0], ["M9", 172.0, 78.0], ["M9", 172.0, 81.0],
+  ["M9", 272.0, 69.0], ["M9", 272.0, 72.0], ["M9", 272.0, 75.0], ["M9", 272.0, 78.0], ["M9", 272.0, 81.0],
+  ["M9", 372.0, 69.0], ["M9", 372.0, 72.0], ["M9", 372.0, 75.0], ["M9", 372.0, 78.0], ["M9", 372.0, 81.0],
+  ["M9", 22.0, 119.0], ["M9", 22.0, 122.0], ["M9", 22.0, 125.0], ["M9", 22.0, 128.0], ["M9", 22.0, 131.0],
+  ["M9", 122.0, 119.0], ["M9", 122.0, 122.0], ["M9", 122.0, 125.0], ["M9", 122.0, 128.0], ["M9", 122.0, 131.0],
+  ["M9", 222.0, 119.0], ["M9", 222.0, 122.0], ["M9", 222.0, 125.0], ["M9", 222.0, 128.0], ["M9", 222.0, 131.0],
+  ["M9", 322.0, 119.0], ["M9", 322.0, 122.0], ["M9", 322.0, 125.0], ["M9", 322.0, 128.0], ["M9", 322.0, 131.0],
+  ["M9", 422.0, 119.0], ["M9", 422.0, 122.0], ["M9", 422.0, 125.0], ["M9", 422.0, 128.0], ["M9", 422.0, 131.0],
+  ["M9", 72.0, 169.0], ["M9", 72.0, 172.0], ["M9", 72.0, 175.0], ["M9", 72.0, 178.0], ["M9", 72.0, 181.0],
+  ["M9", 172.0, 169.0], ["M9", 172.0, 172.0], ["M9", 172.0, 175.0], ["M9", 172.0, 178.0], ["M9", 172.0, 181.0],
+  ["M9", 272.0, 169.0], ["M9", 272.0, 172.0], ["M9", 272.0, 175.0], ["M9", 272.0, 178.0], ["M9", 272.0, 181.0],
+  ["M9", 372.0, 169.0], ["M9", 372.0, 172.0], ["M9", 372.0, 175.0], ["M9", 372.0, 178.0], ["M9", 372.0, 181.0],
+]
+VSS = [
+  ["M9", 78.0, 19.0], ["M9", 78.0, 22.0], ["M9", 78.0, 25.0], ["M9", 78.0, 28.0], ["M9", 78.0, 31.0],
+  ["M9", 178.0, 19.0], ["M9", 178.0, 22.0], ["M9", 178.0, 25.0], ["M9", 178.0, 28.0], ["M9", 178.0, 31.0],
+  ["M9", 278.0, 19.0], ["M9", 278.0, 22.0], ["M9", 278.0, 25.0], ["M9", 278.0, 28.0], ["M9", 278.0, 31.0],
+  ["M9", 378.0, 19.0], ["M9", 378.0, 22.0], ["M9", 378.0, 25.0], ["M9", 378.0, 28.0], ["M9", 378.0, 31.0],
+  ["M9", 28.0, 69.0], ["M9", 28.0, 72.0], ["M9", 28.0, 75.0], ["M9", 28.0, 78.0], ["M9", 28.0, 81.0],
+  ["M9", 128.0, 69.0], ["M9", 128.0, 72.0], ["M9", 128.0, 75.0], ["M9", 128.0, 78.0], ["M9", 128.0, 81.0],
+  ["M9", 228.0, 69.0], ["M9", 228.0, 72.0], ["M9", 228.0, 75.0], ["M9", 228.0, 78.0], ["M9", 228.0, 81.0],
+  ["M9", 328.0, 69.0], ["M9", 328.0, 72.0], ["M9", 328.0, 75.0], ["M9", 328.0, 78.0], ["M9", 328.0, 81.0],
+  ["M9", 428.0, 69.0], ["M9", 428.0, 72.0], ["M9", 428.0, 75.0], ["M9", 428.0, 78.0], ["M9", 428.0, 81.0],
+  ["M9", 78.0, 119.0], ["M9", 78.0, 122.0], ["M9", 78.0, 125.0], ["M9", 78.0, 128.0], ["M9", 78.0, 131.0],
+  ["M9", 178.0, 119.0], ["M9", 178.0, 122.0], ["M9", 178.0, 125.0], ["M9", 178.0, 128.0], ["M9", 178.0, 131.0],
+  ["M9", 278.0, 119.0], ["M9", 278.0, 122.0], ["M9", 278.0, 125.0], ["M9", 278.0, 128.0], ["M9", 278.0, 131.0],
+  ["M9", 378.0, 119.0], ["M9", 378.0, 122.0], ["M9", 378.0, 125.0], ["M9", 378.0, 128.0], ["M9", 378.0, 131.0],
+  ["M9", 28.0, 169.0], ["M9", 28.0, 172.0], ["M9", 28.0, 175.0], ["M9", 28.0, 178.0], ["M9", 28.0, 181.0],
+  ["M9", 128.0, 169.0], ["M9", 128.0, 172.0], ["M9", 128.0, 175.0], ["M9", 128.0, 178.0], ["M9", 128.0, 181.0],
+  ["M9", 228.0, 169.0], ["M9", 228.0, 172.0], ["M9", 228.0, 175.0], ["M9", 228.0, 178.0], ["M9", 228.0, 181.0],
+  ["M9", 328.0, 169.0], ["M9", 328.0, 172.0], ["M9", 328.0, 175.0], ["M9", 328.0, 178.0], ["M9", 328.0, 181.0],
+  ["M9", 428.0, 169.0], ["M9", 428.0, 172.0], ["M9", 428.0, 175.0], ["M9", 428.0, 178.0], ["M9", 428.0, 181.0],
+]
+
 # The router tile, hardened at its own level
 [[macro]]
 name = "twite_tile"

@@ -17,7 +17,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written with FABRIC_PORT_DRIVERS = 0, because a driving
+# cell on a clock port is counted into every arc of the view.
+if {![info exists ::env(FABRIC_PORT_DRIVERS)] || $::env(FABRIC_PORT_DRIVERS)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -17,7 +17,8 @@ proc trunk_buffer {name master_name x y input_net} {
   set width [$master getWidth]
   $inst setLocation [expr {[fabric::to_dbu $x] - $width / 2}] [fabric::to_dbu $y]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # Verilog gives nets and instances one namespace, so the net takes a suffix.
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net

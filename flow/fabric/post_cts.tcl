@@ -73,7 +73,7 @@ proc delay_stage {name head} {
     set inst [odb::dbInst_create $block $master ${name}_$index]
     $inst setLocation {*}[[$iterm getInst] getLocation]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_$index]
+    set net [odb::dbNet_create $block ${name}_${index}_net]
     $net setSigType CLOCK
     set upstream [$iterm getNet]
     $iterm disconnect
