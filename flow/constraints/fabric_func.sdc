@@ -56,14 +56,16 @@ set_input_delay {*}$link_outside -min 0 $link_scan_inputs
 set_output_delay {*}$link_outside -max 400 $link_scan_outputs
 set_output_delay {*}$link_outside -min 0 $link_scan_outputs
 
-# scan_en is held low in the functional mode and keeps the scan ports' budget
-# there against clk, so that the tiles' scan enable trees are timed as they
-# are built. Its paths into the link_clk registers are crossings, bounded like
-# the others below.
-set_input_delay {*}$clk_outside -max 470.4 [get_ports scan_en]
-set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks link_clk]
-set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks link_clk]
+# scan_en is held low in the functional mode and changes only between test
+# modes, and the shift mode times it against the scan clock. Here it is
+# bounded like an asynchronous input, because it reaches every scan flop and
+# clock gate of both domains and all eight tiles, and a budget of a fraction
+# of a cycle would only size a tree for a transition that never happens at
+# speed.
+set_input_delay -clock clk -max 0 [get_ports scan_en]
+set_input_delay -clock clk -min 0 [get_ports scan_en]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # quadrant_id and the resets are bounded like asynchronous inputs
 # (set_max_delay -ignore_clock_latency). Their input delays count from the
