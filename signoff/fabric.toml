@@ -78,3 +78,29 @@ name = "twite_tile"
 lef = "build/fabric/tile_abstract/twite_tile.lef"
 gds = "build/tile/results/asap7/tile/base/6_final.gds"
 lib = { slow = "build/fabric/tile_abstract/twite_tile_WC.lib", typical = "build/fabric/tile_abstract/twite_tile_TC.lib", fast = "build/fabric/tile_abstract/twite_tile_BC.lib" }
+
+# Clock-domain crossings of the link bridges (doc/spec.rst, Link bridges)
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_*.g_vc[*].u_inbound_fifo.read_gray_q", "u_bridge_*.g_vc[*].u_inbound_fifo.write_gray_q",
+        "u_bridge_*.g_vc[*].u_outbound_fifo.read_gray_q", "u_bridge_*.g_vc[*].u_outbound_fifo.write_gray_q",
+        "u_bridge_*.u_clk_half.phase_q", "u_bridge_*.u_link_half.phase_q"]
+reason = "Gray-coded FIFO counts and bridge phases, each into a two-stage sync_cell of the other half's clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_*.g_vc[*].u_inbound_fifo.g_word[*].word_q", "u_bridge_*.g_vc[*].u_outbound_fifo.g_word[*].word_q"]
+reason = "FIFO words, read into the other half's output register only once the synchronized write count shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "link_rst_n", "g_bridge_reset[*].leaf_q", "g_bridge_link_reset[*].leaf_q"]
+modes = ["func"]
+reason = "rst_n and link_rst_n assert asynchronously into reset_sync; each bridge half takes the other domain's reset leaf through its own sync_cell"
+
+[[crossing]]
+scheme = "static"
+from = ["quadrant_id"]
+to = ["u_tile*.router_id"]
+reason = "strap of the quadrant's position, changed only while the fabric is held in reset"
