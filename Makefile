@@ -65,3 +65,40 @@ check-flow:
 check-mutants:
 	$(MAKE) -j1 mutants-tile
 	$(MAKE) -j1 mutants-fabric
+
+# Full sign-off: both levels from the RTL to GDS, the sign-off command on
+# each, then the project's own checks. Hours long, so it stays outside CI; a
+# failing step does not stop the others, and the target fails if any did.
+SIGNOFF_OUT = build/signoff
+.PHONY: signoff signoff-tile signoff-fabric own-checks handoff
+
+signoff-tile: tile-views
+	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/tile
+
+signoff-fabric: fabric-final
+	$(SIGNOFF) run signoff/fabric.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/fabric
+
+own-checks:
+	status=0; \
+	for target in xcheck scan-tile scan-fabric tile-clock-check flat-timing slvt-share ir-tiles; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	exit $$status
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) signoff-fabric || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
+
+# Hand-off views for chip integration: GDS, LEF, Liberty at SS and FF,
+# netlist, SPEF and SDC of the tile and of the fabric
+HANDOFF = build/handoff
+handoff: tile-views fabric-views
+	mkdir -p $(HANDOFF)/tile $(HANDOFF)/fabric
+	cp $(TILE_VIEWS)/twite_tile.gds $(TILE_VIEWS)/twite_tile.lef $(TILE_VIEWS)/twite_tile_SS.lib \
+	  $(TILE_VIEWS)/twite_tile_FF.lib $(TILE_VIEWS)/twite_tile.v $(TILE_VIEWS)/twite_tile.spef \
+	  $(TILE_VIEWS)/twite_tile.sdc $(HANDOFF)/tile/
+	cp $(FABRIC_VIEWS)/* $(HANDOFF)/fabric/

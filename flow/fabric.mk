@@ -110,3 +110,20 @@ fabric-report-clock:
 	    FABRIC_CLOCK_ODB=$(FABRIC_REPORT_ODB) \
 	    FABRIC_TILE_LIB=$(FABRIC_ABSTRACT)/twite_tile_$$corner.lib || exit 1; \
 	done
+
+# Views of the routed fabric: Liberty at SS and FF (each from its own
+# session), abstract, netlist, parasitics, constraints and GDS
+FABRIC_VIEWS = $(FABRIC_WORK)/views
+.PHONY: fabric-views
+fabric-views: fabric-final
+	mkdir -p $(FABRIC_VIEWS)
+	for corner in WC BC; do \
+	  $(FABRIC_LATE) CORNER=$$corner CORNERS= run RUN_SCRIPT=$(abspath flow/scripts/write_fabric_views.tcl) \
+	    RUN_LOG_NAME_STEM=fabric_views_$$corner FABRIC_VIEWS_DIR=$(abspath $(FABRIC_VIEWS)) \
+	    FABRIC_PORT_DRIVERS=0 || exit 1; \
+	done
+	cp $(FABRIC_RESULTS)/6_final.v $(FABRIC_VIEWS)/twite_fabric.v
+	cp $(FABRIC_RESULTS)/6_final.spef $(FABRIC_VIEWS)/twite_fabric.spef
+	cp $(FABRIC_RESULTS)/6_final.gds $(FABRIC_VIEWS)/twite_fabric.gds
+	cp flow/constraints/fabric_func.sdc flow/constraints/fabric_shift.sdc flow/constraints/fabric_crossings.sdc \
+	  $(FABRIC_VIEWS)/

@@ -99,7 +99,7 @@ tile-views: tile-final
 	for corner in WC BC; do \
 	  $(TILE_FLOW) DONT_USE_CELLS='$(TILE_DONT_USE)' CORNER=$$corner run \
 	    RUN_SCRIPT=$(abspath flow/scripts/write_tile_views.tcl) RUN_LOG_NAME_STEM=tile_views_$$corner \
-	    TILE_VIEWS_DIR=$(abspath $(TILE_VIEWS)) TILE_PORT_DRIVERS=0 || exit 1; \
+	    TILE_VIEWS_DIR=$(abspath $(TILE_VIEWS)) TILE_PORT_DRIVERS=0 TILE_VIEWS_BAND_WIRES=$(TILE_VIEWS_BAND_WIRES) || exit 1; \
 	done
 	cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/twite_tile.v
 	cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/twite_tile.spef
@@ -119,3 +119,12 @@ tile-pictures: tile-final
 
 tile-clean:
 	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects
+
+# Skew of the routed tile at SS and FF against the specification's 80 ps
+.PHONY: tile-clock-check
+tile-clock-check:
+	for corner in WC BC; do \
+	  $(TILE_FLOW) DONT_USE_CELLS='$(TILE_DONT_USE)' CORNER=$$corner run \
+	    RUN_SCRIPT=$(abspath flow/scripts/report_tile_clock.tcl) RUN_LOG_NAME_STEM=tile_clock_check_$$corner \
+	    TILE_CLOCK_ODB=$(or $(TILE_CLOCK_CHECK_ODB),6_final.odb) || exit 1; \
+	done

@@ -327,7 +327,9 @@ module tile_tb;
     phase_cycle = cycle - phase_start;
     reset_seen = (reset_driven_previous == 1'b0);
 
-    if (scan_out !== 4'd0) begin
+    // The RTL ties scan_out low and a scan-inserted netlist drives it from
+    // the last flop of each chain, so only a known level is required.
+    if (reset_seen && $isunknown(scan_out)) begin
       fail($sformatf("scan_out is %b", scan_out));
     end
 

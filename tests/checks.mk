@@ -21,3 +21,36 @@ scan-tile:
 scan-fabric:
 	tests/scan/run_scan.sh -t twite_fabric -d $(SCAN_FABRIC_DB) -b $(SCAN_TILE_DB) -w $(CHECKS_WORK)/scan_fabric \
 	  $(foreach offset,0 4 8 12 16 20 24 28,$(SCAN_TILE_CHAINS)@$(offset)) $(SCAN_FABRIC_CHAINS)
+
+# Flat timing of the routed fabric: every tile through its own netlist and
+# parasitics, each corner and mode in a session of its own
+FLAT_WORK = $(CHECKS_WORK)/flat_timing
+FLAT_TILE = build/tile/results/asap7/tile/base/6_final
+FLAT_FABRIC = build/fabric/results/asap7/fabric/base/6_final
+
+.PHONY: flat-timing slvt-share
+
+flat-timing:
+	mkdir -p $(FLAT_WORK)
+	status=0; \
+	for corner in SS FF; do \
+	  for mode in func shift; do \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=flow/constraints/fabric_$$mode.sdc \
+	      FLAT_TILE_NETLIST=$(FLAT_TILE).v FLAT_TILE_SPEF=$(FLAT_TILE).spef \
+	      FLAT_FABRIC_NETLIST=$(FLAT_FABRIC).v FLAT_FABRIC_SPEF=$(FLAT_FABRIC).spef \
+	      sta -no_splash -exit -threads 4 flow/scripts/flat_timing.tcl > $(FLAT_WORK)/$${corner}_$$mode.log 2>&1 \
+	      || status=1; \
+	    grep -h "^flat " $(FLAT_WORK)/$${corner}_$$mode.log || { tail -5 $(FLAT_WORK)/$${corner}_$$mode.log; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# SLVT share of both routed netlists
+slvt-share:
+	$(PYTHON) tests/vt/slvt_share.py $(FLAT_TILE).v $(FLAT_FABRIC).v
+
+# IR drop of every placed tile at 1.25 times power: the fabric's drop at the
+# tile plus the tile's own, from the two sign-off runs' voltage files
+.PHONY: ir-tiles
+ir-tiles:
+	$(PYTHON) tests/ir/ir_per_tile.py --fabric build/signoff/fabric --tile build/signoff/tile

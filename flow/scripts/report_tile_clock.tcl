@@ -19,6 +19,10 @@ if {[file exists $spef]} {
 }
 set_propagated_clock [all_clocks]
 
+# get_property on a pin crashes (signal 11) until the timing graph exists,
+# which reading a SPEF alone does not build.
+report_worst_slack -max -digits 1
+
 set block [ord::get_db_block]
 set corner $::env(CORNER)
 
@@ -149,3 +153,12 @@ if {[llength $strange]} {
   puts "tile clock $corner: [llength $strange] flops without a traced clock: [lrange $strange 0 4]"
   exit 1
 }
+
+# Skew limit of the specification (80 ps in a tile), on the late arrivals
+set skew_limit [expr {[info exists ::env(TILE_SKEW_LIMIT_PS)] ? $::env(TILE_SKEW_LIMIT_PS) : 80.0}]
+lassign [stats $late] - - - - late_spread
+if {$late_spread > $skew_limit} {
+  puts [format "tile clock %s: FAIL, skew %.1f ps over %.1f ps" $corner $late_spread $skew_limit]
+  exit 1
+}
+puts [format "tile clock %s: PASS, skew %.1f ps within %.1f ps" $corner $late_spread $skew_limit]

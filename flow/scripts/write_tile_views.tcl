@@ -58,6 +58,7 @@ proc in_band {low high} {
 }
 
 set intruders {}
+set intruder_boxes {}
 set m6_shapes 0
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -77,7 +78,10 @@ foreach net [$block getNets] {
           continue
         }
         incr m6_shapes
-        if {[in_band [$shape yMin] [$shape yMax]]} { lappend intruders [$net getName] }
+        if {[in_band [$shape yMin] [$shape yMax]]} {
+          lappend intruders [$net getName]
+          lappend intruder_boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
       }
     }
   }
@@ -95,8 +99,14 @@ foreach net [$block getNets] {
   }
 }
 puts "views: $m6_shapes M6 shapes, [llength $intruders] in the bands"
+# A routing that is not yet clean can leave signal wires in a band. The run
+# stops there, unless TILE_VIEWS_BAND_WIRES = obstruct, which keeps each such
+# wire in the abstract as an M6 obstruction so that the fabric routes around it.
+set obstruct_wires [expr {[info exists ::env(TILE_VIEWS_BAND_WIRES)] && $::env(TILE_VIEWS_BAND_WIRES) eq "obstruct"}]
 if {[llength $intruders]} {
-  error "views: M6 shapes in the bands on [lsort -unique $intruders]"
+  set message "M6 shapes in the bands on [lsort -unique $intruders]"
+  if {!$obstruct_wires || [string match "* supply*" $intruders]} { error "views: $message" }
+  puts "views: $message, kept as obstructions"
 }
 
 # LEF abstract
@@ -134,6 +144,9 @@ foreach text $lines {
     puts $output $text
     if {$layer eq "M6"} {
       foreach rect $open_rects { puts $output $rect }
+      foreach box $intruder_boxes {
+        puts $output [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $box {expr {$value / double($dbu)}}]]
+      }
       incr replaced
     }
     continue

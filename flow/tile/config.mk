@@ -53,7 +53,13 @@ export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
-export PLACE_DENSITY_LB_ADDON = 0.20
+# A site of padding on each side of every cell keeps room for pin access on
+# M2, and the low density addition lets the placer use the corners. With 0.20
+# and no padding the cells along the south edge, which holds both the south
+# and the local port, packed to 85-90% and detailed routing stalled.
+export PLACE_DENSITY_LB_ADDON = 0.05
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/post_place.tcl
 export TILE_SCAN_CHAINS = 4

@@ -1,0 +1,99 @@
+# Flat timing of the routed fabric in sta, one corner and one mode a session
+#
+# Every tile is timed through its own routed netlist and parasitics, so that
+# paths across the tile edges and the skew between top and tile registers are
+# seen as they are. The run fails on a setup or hold miss, on a clock skew over
+# the specification's 100 ps, or on an input that it cannot read.
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set skew_limit [expr {[info exists ::env(FLAT_SKEW_LIMIT_PS)] ? $::env(FLAT_SKEW_LIMIT_PS) : 100.0}]
+set tile_netlist $::env(FLAT_TILE_NETLIST)
+set tile_spef $::env(FLAT_TILE_SPEF)
+set fabric_netlist $::env(FLAT_FABRIC_NETLIST)
+set fabric_spef $::env(FLAT_FABRIC_SPEF)
+set sdc $::env(FLAT_SDC)
+
+foreach file [list $tile_netlist $tile_spef $fabric_netlist $fabric_spef $sdc] {
+  if {![file readable $file]} { error "flat timing: $file is missing" }
+}
+
+# Cell libraries of the corner
+set lib_corner [dict get {SS SS FF FF} $corner]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend libs {*}[glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*.lib*]
+  }
+}
+if {[llength $libs] != 15} { error "flat timing: expected 15 Liberty files at $corner, found [llength $libs]" }
+foreach lib $libs { read_liberty $lib }
+
+# Netlists and parasitics
+read_verilog $tile_netlist
+read_verilog $fabric_netlist
+link_design twite_fabric
+set tiles [get_cells -filter "ref_name == twite_tile" u_tile*]
+if {[llength $tiles] != 8} { error "flat timing: expected 8 tiles, found [llength $tiles]" }
+read_spef $fabric_spef
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $tile_spef
+}
+
+# Constraints against the built trees
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+puts "flat timing: corner $corner, mode $mode, [llength $libs] libraries, [llength $tiles] tiles"
+report_parasitic_annotation
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay max -digits 1 -fields {slew cap input_pins}
+report_checks -path_delay min -digits 1 -fields {slew cap input_pins}
+report_check_types -max_slew -max_capacitance -violators
+
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set tns [sta::total_negative_slack_cmd max]
+puts [format "flat timing: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup $tns $hold]
+
+# Clock arrivals at every register, tiles included
+proc clock_spread {clock_name} {
+  set late {}
+  set early {}
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set reference [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $reference]} continue
+    set max_rise [get_property $pin arrival_max_rise]
+    set min_rise [get_property $pin arrival_min_rise]
+    if {$max_rise eq "" || $max_rise > 1e6} continue
+    lappend late $max_rise
+    lappend early $min_rise
+  }
+  if {![llength $late]} { error "flat timing: no register clock pin of $clock_name has an arrival" }
+  set sum 0.0
+  foreach value $late { set sum [expr {$sum + $value}] }
+  return [list [llength $late] [tcl::mathfunc::min {*}$late] [expr {$sum / [llength $late]}] \
+    [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]
+}
+
+set failed {}
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  lassign [clock_spread $name] count low mean high early_low
+  set skew [expr {$high - $low}]
+  puts [format "flat clock %s: %d registers, late arrival %.1f / %.1f / %.1f ps (min / mean / max), skew %.1f ps, early min %.1f ps" \
+    $name $count $low $mean $high $skew $early_low]
+  if {$skew > $skew_limit} { lappend failed [format "%s skew %.1f ps over %.1f ps" $name $skew $skew_limit] }
+}
+
+if {$setup < 0} { lappend failed [format "setup WNS %.1f ps" $setup] }
+if {$hold < 0} { lappend failed [format "hold WNS %.1f ps" $hold] }
+if {[llength $failed]} {
+  puts "flat timing $corner $mode: FAIL ([join $failed {, }])"
+  exit 1
+}
+puts "flat timing $corner $mode: PASS"
