@@ -111,6 +111,46 @@ macros. A dash means the stage does not give the figure.
      - 0
      - not run
      - not recorded
+   * - tile-route-3
+     - ef412ef
+     - tile
+     - detailed route, stopped in its second pass
+     - \+0.000 (global route)
+     - 0
+     - met (global route)
+     - 0
+     - 14,017 (router, pass 0)
+     - not recorded
+   * - tile-route-4
+     - ef412ef
+     - tile
+     - detailed route, stopped after its third pass
+     - \+0.003 (global route)
+     - 0
+     - met (global route)
+     - 0
+     - 1,829 (router, pass 2)
+     - not recorded
+   * - tile-route-5
+     - 5bfe23b
+     - tile
+     - GDS, first pass of detailed routing only
+     - -0.018 (signoff)
+     - see record
+     - \+0.005 (signoff)
+     - 0
+     - 11,612 (router, pass 0)
+     - 3,964.4
+   * - fabric-route-1
+     - af0be97
+     - fabric
+     - detailed route, stopped in its second pass
+     - -0.049 (global route)
+     - not recorded
+     - \+0.005 (global route)
+     - 0
+     - 12,272 (router, pass 0)
+     - not recorded
 
 Records
 =======
@@ -121,3 +161,6 @@ Records
 - `Fabric mutant draws <fabric_mutants.rst>`_
 - `Tile clock tree and first routing <tile_route_1.rst>`_
 - `Fabric scan, clock trees, global route <fabric_cts_grt.rst>`_
+- `Tile routing: cell padding and M2 <tile_route_3.rst>`_
+- `Fabric constraints and first routing <fabric_route_1.rst>`_
+- `First full sign-off run of the tile <signoff_tile_1.rst>`_

@@ -3,9 +3,12 @@ Tile routing: cell padding and M2
 =====================================
 
 Runs tile-route-3 to tile-route-5 took the depth-25 tile from a new synthesis
-(commit bd70981, eight threads to placement) through the clock tree and
-global route again, after tile-route-1 had stalled in detailed routing at
-3,253 violations (`Tile clock tree and first routing <tile_route_1.rst>`_).
+(commit ef412ef, eight threads to placement, six to global route) through the
+clock tree and global route again, after tile-route-1 had stalled in detailed
+routing at 3,253 violations (`Tile clock tree and first routing
+<tile_route_1.rst>`_). The settings below were first given on make's command
+line and in a hook outside the repository, and commit 5bfe23b made them the
+flow's own, unchanged.
 
 Cell padding
 ============

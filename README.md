@@ -9,11 +9,14 @@ south, east, west, local) carrying 48-bit single-flit spike packets over
 credit links with a normal and an escape virtual channel, and forks each
 packet to the outputs that its group table names.
 
-![Placed router tile, TABLE_DEPTH 25 (run tile-place-depth25)](runs/tile_place.png)
+![Routed router tile after the first pass of detailed routing (run tile-route-5)](runs/tile_route.png)
 
-The design is not signed off. Both levels have been taken through placement,
-scan insertion, clock trees and global route; detailed routing has not yet
-converged at either level, so there is no GDS and no full sign-off run.
+The design is not signed off. The tile has been taken to GDS and through a
+full sign-off run, but its detailed routing stopped after the first pass, so
+routing, DRC and LVS fail. The fabric has been taken through global route
+and one pass of detailed routing, with no GDS and no full sign-off run yet.
+The RTL is not frozen. Figures below come from the commits named with them;
+the tile sign-off figures are from commit 5bfe23b.
 
 ## Targets and results
 
@@ -30,12 +33,14 @@ converged at either level, so there is no GDS and no full sign-off run.
 | Channels between tiles | at most 12 um | 9.966 to 10.014 um | fabric-place-450, ed85924 |
 | Fabric placed setup slack at SS | not negative | +0.021 ns (ideal clocks) | fabric-place-450, ed85924 |
 | Fabric top's own cells | 22,000 planned ceiling | 24,246 at synthesis | fabric-place-450, ed85924 |
-| Tile clock skew | 80 ps | 22.8 ps at SS, 17.8 ps at FF (after the tree) | tile-route-1, 1131875 |
-| SLVT share of tile cells | at most 35% | 0.5% (global route) | tile-route-1, 1131875 |
-| Tile setup and hold at global route | not negative | setup +1.6 ps at SS, hold +12.5 ps at SS and +7.4 ps at FF | tile-route-1, 1131875 |
-| Fabric clock skew | 100 ps | 170 ps at SS, missed (interim tile abstract without a tree) | fabric-grt-1, d585f48 |
-| Fabric hold at FF, global route | not negative | -8.5 ps, missed (placement estimates) | fabric-grt-1, d585f48 |
-| Static IR drop, routed timing, DRC, LVS | see the specification | not run yet | |
+| Tile clock skew | 80 ps | 38.7 ps at SS, 36.4 ps at FF (routed, own script); signoff 34.9 ps | tile-route-5, 5bfe23b |
+| SLVT share of tile cells | at most 35% | 0.5% (140 of 28,338, routed netlist) | tile-route-5, 5bfe23b |
+| Tile setup and hold, extracted | not negative | setup -18.2 ps at SS (13 endpoints), hold +5.0 ps at FF; estimates on an unfinished routing | signoff-tile-2, 5bfe23b |
+| Tile static IR drop, own grid | 0.64% at virus power (0.8% at 1.25 times) | VDD 0.414%, VSS 0.440% at 9.42 mW | signoff-tile-2, 5bfe23b |
+| Tile routing, DRC, LVS | clean | 8,051 router markers, 368 DRC markers, 480 shorts (first routing pass only) | signoff-tile-2, 5bfe23b |
+| Fabric clock skew | 100 ps | not measured on a routed fabric | |
+| Fabric setup at global route | not negative | -48.6 ps on 6 bridge credit counters | fabric-route-1, af0be97 |
+| Fabric routing, timing, IR per tile, DRC, LVS | see the specification | not run: no routed fabric | fabric-route-1, af0be97 |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -47,39 +52,44 @@ Closed:
 - RTL of every unit at full size, one module per file, in `rtl/`.
 - Reference model (`model/twite_ref.py`), case generators and self-checking
   benches for both levels. `signoff run --only lock,design,bench,coverage`
-  passes at both levels with 100% of lines and branches covered. The mutant
-  draws pass: tile 30 of 30 and 20 of 20 in control logic, fabric 28 of 30
-  and 20 of 20 (commit 1c1286a; the two fabric survivors are explained in
+  passes at both levels with 100% of lines and branches covered, and the
+  mutant draws pass at both levels in CI (tile 30 of 30 and 20 of 20, fabric
+  28 of 30 and 20 of 20; the two fabric survivors are explained in
   [runs/fabric_mutants.rst](runs/fabric_mutants.rst)).
 - Murphi models of the credit link, the bridge handshake as built, the escape
   rule and the allocation pipeline (`make model`); each shipped model passes
   and each faulty variant fails (Protocol models, `model/README.rst`).
-- Our own four-state simulation (`make xcheck`: no control output and no
-  tile input pin unknown after reset) and scan shift simulation
-  (`make scan-tile`, four chains of 991 and 992 flops).
+- Our own four-state simulation (`make xcheck`) and scan shift simulation
+  (`make scan-tile` on the routed tile, four chains of 991 and 992 flops;
+  `make scan-fabric` on the placed fabric, 36 chains).
 - Constraints for the modes `func` and `shift` at both levels;
   `signoff run --early` passes on the placed tile and on the synthesized
-  fabric.
-- Both levels placed on their designed floorplans, with the floorplan checks
-  passing.
+  fabric, and signoff's crossings check passes on the fabric's global-route
+  netlist with the listed crossings.
+- The tile routed to GDS with its views (LEF with the M6 bands open, Liberty
+  at SS and FF, each from its own session), and a full sign-off run of the
+  tile recorded in [runs/signoff_tile_1.rst](runs/signoff_tile_1.rst). Its
+  bench, gatesim, equivalence, crossings, power and IR checks pass.
 
 Open:
 
+- Tile detailed routing does not converge. Padding and leaving M2 to pin
+  access cut the violations after the second pass from 3,604 to 2,198, but
+  the pass after that still left 1,829, so the routed tile of this landing is
+  the first pass alone ([runs/tile_route_3.rst](runs/tile_route_3.rst)).
+  Its routing, DRC, LVS, setup (-18.2 ps), clock slew and slew misses stand in
+  `signoff/pending`.
+- The fabric's detailed routing left 12,272 violations after its first pass
+  and was stopped ([runs/fabric_route_1.rst](runs/fabric_route_1.rst)). The
+  fabric has no GDS, flat timing, per-tile IR or sign-off run yet. Its setup at
+  global route misses by 48.6 ps on six bridge credit counters.
+- The flat timing script (`make flat-timing`), the per-tile IR script
+  (`make ir-tiles`), the fabric views (`make fabric-views`) and `make signoff`
+  are written but have not run, because they need the routed fabric.
+- The RTL is not frozen: the fabric's first full run has not yet shown
+  whether it calls for RTL changes.
 - The fabric's own logic is 24,246 cells, over the planned ceiling of 22,000
-  (the sign-off size bar of 1.5 times the plan, 33,000, holds). The bridge
-  FIFO words alone are 6,144 flops.
-- Routing, GDS, timing views, the full sign-off runs and the static IR drop.
-  The tile's clock tree and global route meet timing at both corners (skew
-  22.8 ps, 0.5% SLVT, run tile-route-1), but its first detailed routing did
-  not converge (runs/tile_route_1.rst). The fabric's global route has no
-  overflow, but its skew (170 ps) and FF hold (-8.5 ps) miss on the interim
-  tile abstract, and its detailed routing was stopped
-  (runs/fabric_cts_grt.rst).
-- The fabric configuration has no `[[crossing]]` entries yet, and the locked
-  `scan_*` port budget in `func` also matches `scan_en`, which the SDC bounds
-  as a static input instead; both meet the full sign-off run only later.
-- The scan shift simulation runs on the placed tile in CI and on the placed
-  fabric by hand (36 chains); neither has run on a routed database.
+  (the sign-off size bar of 1.5 times the plan, 33,000, holds).
 
 ## Building and testing
 
@@ -107,5 +117,9 @@ d585f48, with the flow and the mutant draws side by side (38.5 minutes at
 | `make tile-check`, `make fabric-check` | holds a placed level to its floorplan and scan targets |
 | `make xcheck`, `make scan-tile`, `make scan-fabric` | four-state simulation and scan shift simulation |
 | `make tile-cts`, `make tile-grt`, `make tile-route`, `make tile-final`, `make tile-views` | the tile's later stages and its views for the fabric |
+| `make fabric-cts`, `make fabric-grt`, `make fabric-route`, `make fabric-final`, `make fabric-views` | the fabric's later stages and its views |
+| `make tile-clock-check`, `make slvt-share`, `make flat-timing`, `make ir-tiles` | skew, SLVT share, flat timing and per-tile IR against the specification |
+| `make signoff` | both levels to GDS, the sign-off command on each and our own checks (hours, outside CI) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff` |
 
 `build/` holds every generated file and starts empty on a clean checkout.
