@@ -636,6 +636,12 @@ base density under the bands, where it alone carries the current up to M6, and
 M5 and M6 are both at twice the density over the central third, where the
 crossbar and the table read ports draw most of the virus current.
 
+Every cell pin of the tile is reached on M2, and the south edge carries two
+ports' input stages, so placement gives each cell a site of padding on both
+sides and spreads the cells into the corners, and global routing keeps half of
+M2 and a third of M3 free for pin access. Even so, detailed routing has not
+yet converged (run tile-route-4 left 1,829 violations after three passes).
+
 Fabric
 ------
 
