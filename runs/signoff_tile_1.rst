@@ -88,3 +88,8 @@ power, and it is the run that design review item R10 asks for: the worst
 instances lie at the east edge, in and just above the lower M6 band (y = 20.8
 and 30.2 um, band 14.6 to 28.1 um), where M5 alone carries the current up. At 1.25 times that power it is 0.52% (VDD) and 0.55% (VSS) against the
 tile's share of 0.8%. The fabric's part has not been run.
+
+The per-tile IR script (``tests/ir/ir_per_tile.py``) read this run's voltage
+files without error, and failed as it should when the tile's folder was given
+in place of the fabric's, since that holds none of the eight tile instances.
+It has not run on a fabric.

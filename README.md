@@ -105,9 +105,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,coverage` and the mutant draw
 at both levels, the four-state simulation, the tile flow through placement
 with its floorplan, scan and supply check and the scan shift simulation, and
-`signoff run --early` on the placed tile and the synthesized fabric. On a clean checkout with an empty HOME it passed in 17.6 minutes at commit
-d585f48, with the flow and the mutant draws side by side (38.5 minutes at
-2a2c748 with every step in sequence). Other targets:
+`signoff run --early` on the placed tile and the synthesized fabric. On a
+clean checkout with an empty HOME it passed in 17.9 minutes at commit
+c8e6af6, with the flow and the mutant draws side by side. Other targets:
 
 | Target | What it does |
 |---|---|
