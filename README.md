@@ -107,7 +107,9 @@ at both levels, the four-state simulation, the tile flow through placement
 with its floorplan, scan and supply check and the scan shift simulation, and
 `signoff run --early` on the placed tile and the synthesized fabric. On a
 clean checkout with an empty HOME it passed in 17.9 minutes at commit
-c8e6af6, with the flow and the mutant draws side by side. Other targets:
+c8e6af6, with the flow and the mutant draws side by side.
+
+Other targets:
 
 | Target | What it does |
 |---|---|
