@@ -31,6 +31,10 @@ foreach bterm [$block getBTerms] {
   puts "post_cts: scan_in\[$chain\] buffered by [$buffer getName]"
 }
 
+# Chains visit their flops leaf by leaf of the tree (scan_restitch.tcl)
+source [file join [file dirname [info script]] .. scripts scan_restitch.tcl]
+scan_restitch $::env(REPORTS_DIR)/4_scan_chains.txt
+
 # The SDC is read again once the tree exists, so that at_mean_arrival sets
 # every port delay against the mean clock arrival at the registers.
 set ::clock_tree_built 1
