@@ -133,6 +133,10 @@ puts [format "clock balance: tile pins %d, %.1f / %.1f / %.1f ps, tile flops fro
 lassign [fabric_clock::spread [fabric_clock::register_pins link_clk]] count low mean high
 puts [format "clock balance: link_clk registers %d, %.1f / %.1f / %.1f ps" $count $low $mean $high]
 
+# Chains visit their flops leaf by leaf of the tree (scan_restitch.tcl)
+source flow/scripts/scan_restitch.tcl
+scan_restitch $::env(REPORTS_DIR)/4_scan_chains.txt
+
 # Budgets follow the balanced tree
 read_sdc $::env(FABRIC_SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -12,6 +12,10 @@
 # A flop named *_sync.meta_q* (a synchronizer's first stage) stays glued to
 # the flop after it, so that no chain ends on a first stage.
 #
+# Buffers that placement repair put on the old chain's nets are passed
+# through when the chain is traced, and taken out once they drive nothing;
+# the flow's later repair buffers the new nets where they need it.
+#
 # Usage: source this file, then scan_restitch REPORT_FILE. Chains whose
 # scan input reaches no scan flop of this block (a fabric chain that runs
 # through a tile) are left as they are. The report lists each reordered chain
@@ -20,10 +24,12 @@
 
 namespace eval scan_restitch {}
 
-# The flop whose SI pin is on the net, or "" when there is none. A buffer
-# right after the port is followed.
-proc scan_restitch::si_load {net follow_buffers} {
-  for {set depth 0} {$depth < 4} {incr depth} {
+# The flop whose SI pin is on the net, the net that reaches it and the
+# buffers passed on the way, or "" when there is none. Buffers that
+# placement repair put on a long scan net are followed.
+proc scan_restitch::si_load {net} {
+  set passed {}
+  for {set depth 0} {$depth < 8} {incr depth} {
     set found {}
     set buffers {}
     foreach iterm [$net getITerms] {
@@ -38,38 +44,95 @@ proc scan_restitch::si_load {net follow_buffers} {
     if {[llength $found] > 1} {
       error "scan_restitch: net [$net getName] drives [llength $found] SI pins"
     }
-    if {[llength $found] == 1} { return [list [lindex $found 0] $net] }
-    if {!$follow_buffers || [llength $buffers] != 1} { return {} }
-    set net [[[lindex $buffers 0] findITerm Y] getNet]
-    if {$net eq "NULL"} { return {} }
+    if {[llength $found] == 1} { return [list [lindex $found 0] $net $passed] }
+    # Of several buffers, the one whose fan-out leads to a scan input
+    set next {}
+    foreach buffer $buffers {
+      set out [[$buffer findITerm Y] getNet]
+      if {$out eq "NULL"} continue
+      set ahead [scan_restitch::si_load $out]
+      if {$ahead ne {}} {
+        lassign $ahead inst reached more
+        return [list $inst $reached [concat $passed [list $buffer] $more]]
+      }
+    }
+    return {}
   }
   return {}
+}
+
+# The buffers from a net to the pin, when the pin lies at most a few buffers
+# down; "" when it doesn't.
+proc scan_restitch::path_to {net iterm} {
+  if {[$iterm getNet] eq $net} { return [list ok] }
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} continue
+    set rest [scan_restitch::path_to $out $iterm]
+    if {$rest ne {}} { return [concat [list $inst] $rest] }
+  }
+  return {}
+}
+
+# Buffers left driving nothing are taken out, with their output nets.
+proc scan_restitch::remove_dead {buffers} {
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set left {}
+    foreach buffer $buffers {
+      set out [[$buffer findITerm Y] getNet]
+      set loaded 0
+      if {$out ne "NULL"} {
+        if {[llength [$out getBTerms]]} { set loaded 1 }
+        foreach iterm [$out getITerms] {
+          if {[$iterm isInputSignal]} { set loaded 1 }
+        }
+      }
+      if {$loaded} { lappend left $buffer; continue }
+      odb::dbInst_destroy $buffer
+      if {$out ne "NULL"} { odb::dbNet_destroy $out }
+      incr removed
+      set changed 1
+    }
+    set buffers $left
+  }
+  return $removed
 }
 
 proc scan_restitch::chain_of {block chain} {
   set bterm [$block findBTerm [format {scan_in[%d]} $chain]]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { return {} }
-  set head [scan_restitch::si_load [$bterm getNet] 1]
+  set head [scan_restitch::si_load [$bterm getNet]]
   if {$head eq {}} { return {} }
+  # The chain starts on the net that reaches its first SI pin; buffers
+  # between the port and that net stay.
   lassign $head inst head_net
   set members [list $inst]
+  set buffers {}
   set seen [dict create [$inst getName] 1]
   while 1 {
     set net [[$inst findITerm QN] getNet]
     if {$net eq "NULL"} { error "scan_restitch: [$inst getName] has no QN net" }
-    set next [scan_restitch::si_load $net 0]
+    set next [scan_restitch::si_load $net]
     if {$next eq {}} break
-    set inst [lindex $next 0]
+    lassign $next inst reached passed
+    lappend buffers {*}$passed
     if {[dict exists $seen [$inst getName]]} { error "scan_restitch: chain $chain loops at [$inst getName]" }
     dict set seen [$inst getName] 1
     lappend members $inst
   }
   set end [$block findInst [format {scan_chain_end_%d} $chain]]
   if {$end eq "NULL"} { error "scan_restitch: chain $chain has no end cell" }
-  if {[[$end findITerm A] getNet] ne $net} {
+  set tail [scan_restitch::path_to $net [$end findITerm A]]
+  if {$tail eq {}} {
     error "scan_restitch: chain $chain ends on [[lindex $members end] getName], not on its end cell"
   }
-  return [list $head_net $members $end]
+  lappend buffers {*}[lrange $tail 0 end-1]
+  return [list $head_net $members $end $buffers]
 }
 
 proc scan_restitch::clock_net {inst} {
@@ -88,7 +151,7 @@ proc scan_restitch {report} {
   foreach chain [lsort -integer $chains] {
     set found [scan_restitch::chain_of $block $chain]
     if {$found eq {}} continue
-    lassign $found head_net members end
+    lassign $found head_net members end buffers
 
     # Units: a synchronizer's first stage with the flop after it
     set units {}
@@ -139,12 +202,13 @@ proc scan_restitch {report} {
     set a [$end findITerm A]
     $a disconnect
     $a connect $previous
+    set removed [scan_restitch::remove_dead $buffers]
     set last [lindex $order end]
     $end setLocation {*}[$last getLocation]
     $end setPlacementStatus PLACED
 
-    puts [format "scan_restitch: chain %d, %d flops on %d leaves, leaf changes %d before, %d after" \
-      $chain [llength $order] [dict size $groups] $before $after]
+    puts [format "scan_restitch: chain %d, %d flops on %d leaves, leaf changes %d before, %d after, %d of %d buffers removed" \
+      $chain [llength $order] [dict size $groups] $before $after $removed [llength $buffers]]
     puts $record "chain $chain length [llength $order] ending [[$end getMaster] getName]"
     foreach inst $order { puts $record "  [$inst getName]" }
   }
