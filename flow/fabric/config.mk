@@ -13,6 +13,10 @@ export SDC_FILE = flow/constraints/fabric_func.sdc
 export FABRIC_SDC_FILE = $(SDC_FILE)
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
+# No adder map, as in the tile: with the platform's half adders (HAxp5, two
+# outputs) in the netlist, hold repair at global route stopped on one of
+# their outputs (ODB-1200, InsertBufferBeforeLoads, fabric-route-2).
+export ADDER_MAP_FILE =
 
 FABRIC_TILE_ABSTRACT ?= build/fabric/tile_abstract
 export ADDITIONAL_LEFS = $(FABRIC_TILE_ABSTRACT)/twite_tile.lef
@@ -37,7 +41,14 @@ export POST_FLOORPLAN_TCL = flow/fabric/scan_flops.tcl
 export POST_GLOBAL_PLACE_TCL = flow/fabric/scan_stitch.tcl
 
 # placement
-export PLACE_DENSITY = 0.60
+# The top's cells fill a sixth of the free core. At a density of 0.60 they
+# packed into clusters along the channels, and the first pass of detailed
+# routing left 12,272 violations, nearly all on M2 and M3 (fabric-route-1).
+# A lower density and a site of padding on each side of every cell leave room
+# for pin access, as in the tile.
+export PLACE_DENSITY = 0.45
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
