@@ -1,6 +1,9 @@
 # Fabric top: eight router tiles, four link bridges and eight local stages
 include = "signoff/fabric.limits.toml"
 design = "designs/fabric.json"
+# The top holds eight routed tiles (about 219,000 placed cells in all): every
+# tool gets four times its default time.
+patience = 4
 
 [files]
 synth = "build/fabric/results/asap7/fabric/base/1_2_yosys.v"

@@ -55,9 +55,11 @@ report_checks -path_delay max -digits 1 -fields {slew cap input_pins}
 report_checks -path_delay min -digits 1 -fields {slew cap input_pins}
 report_check_types -max_slew -max_capacitance -violators
 
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-set tns [sta::total_negative_slack_cmd max]
+# The slack commands return seconds; sta::time_sta_ui gives the libraries'
+# unit (ps), in which arrivals are read below.
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 puts [format "flat timing: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup $tns $hold]
 
 # Clock arrivals at every register, tiles included
