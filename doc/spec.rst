@@ -17,6 +17,14 @@ its tree as a multicast without any branch waiting for another. The ports and
 registers are specified in Twite-MCR interface, and the faults found in the
 architecture, with their fixes, are listed in Twite-MCR design review.
 
+The RTL is frozen at commit ed85924, the last commit that changed ``rtl/``.
+None of the runs since then has called for an RTL change: the tile's full
+sign-off run passed its bench, gate-level simulation, equivalence and
+crossings checks, and the fabric's setup at global route, 48.6 ps short in
+run fabric-route-1, was met by placement and synthesis settings alone in run
+fabric-route-3. A later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, named in its commit.
+
 Tile k sits at row k / 4 and column k mod 4, with column 0 at the west end and
 row 0 at the bottom. Row 1 is placed mirrored about the x axis (MX), so the
 north ports of the two rows face each other across the middle channel.
@@ -756,8 +764,16 @@ of every clock gate. Every chain stays in one clock domain, and no synchronizer
 first stage is placed at the end of a chain. The tile has four chains in
 ``clk``. The fabric exposes 36: 32 from the tiles (tile k on bits 4k to 4k +
 3), 2 over its own clk-domain registers (bits 32 and 33) and 2 over its
-link_clk-domain registers (bits 34 and 35). The chains are stitched after
-placement.
+link_clk-domain registers (bits 34 and 35). The chains are stitched by
+location after global placement, and reordered once the clock tree is built:
+each chain keeps its flops and its ends, and visits its flops leaf net by
+leaf net of the tree, with a synchronizer's first stage kept ahead of its
+second. Stitched by location alone, two neighbours on a chain mostly hung on
+different leaves, and at FF nearly every shift path between them needed a
+hold buffer: 2,503 of the 2,735 hold buffers of the routed tile drove a scan
+input (run tile-route-5). Reordered, the tile's chains change leaf about 130
+times each instead of 870, and the tile took 453 hold buffers up to global
+route (run tile-route-6).
 
 The flop count of a tile, from the structure at ``TABLE_DEPTH`` = 32:
 

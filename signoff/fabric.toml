@@ -5,10 +5,15 @@ design = "designs/fabric.json"
 # tool gets four times its default time.
 patience = 4
 
+# The flow's work folder; another run's folder is judged with
+# -D fabric_work=FOLDER.
+[vars]
+fabric_work = "build/fabric"
+
 [files]
-synth = "build/fabric/results/asap7/fabric/base/1_2_yosys.v"
-odb = "build/fabric/results/asap7/fabric/base/6_final.odb"
-gds = "build/fabric/results/asap7/fabric/base/6_final.gds"
+synth = "$fabric_work/results/asap7/fabric/base/1_2_yosys.v"
+odb = "$fabric_work/results/asap7/fabric/base/6_final.odb"
+gds = "$fabric_work/results/asap7/fabric/base/6_final.gds"
 
 [[mode]]
 name = "func"
