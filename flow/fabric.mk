@@ -127,3 +127,14 @@ fabric-views: fabric-final
 	cp $(FABRIC_RESULTS)/6_final.gds $(FABRIC_VIEWS)/twite_fabric.gds
 	cp flow/constraints/fabric_func.sdc flow/constraints/fabric_shift.sdc flow/constraints/fabric_crossings.sdc \
 	  $(FABRIC_VIEWS)/
+
+# Layout picture of the routed fabric, drawn by the tile's picture script
+FABRIC_PICTURES = $(FABRIC_WORK)/pictures
+.PHONY: fabric-pictures
+fabric-pictures: fabric-final
+	mkdir -p $(FABRIC_PICTURES)
+	QT_QPA_PLATFORM=offscreen TILE_PICTURE_ODB=$(abspath $(FABRIC_RESULTS))/6_final.odb \
+	  TILE_PICTURE_PNG=$(abspath $(FABRIC_PICTURES))/fabric_6_final.png \
+	  openroad -no_splash -exit -threads 2 flow/scripts/tile_picture.tcl \
+	  > $(FABRIC_PICTURES)/fabric_6_final.log 2>&1
+	test -s $(FABRIC_PICTURES)/fabric_6_final.png

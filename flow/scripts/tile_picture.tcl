@@ -1,4 +1,4 @@
-# Layout picture of one tile database, about 800 pixels wide
+# Layout picture of one database (a tile or the fabric), 800 pixels high
 
 read_db $::env(TILE_PICTURE_ODB)
 
