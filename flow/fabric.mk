@@ -128,10 +128,12 @@ fabric-views: fabric-final
 	cp flow/constraints/fabric_func.sdc flow/constraints/fabric_shift.sdc flow/constraints/fabric_crossings.sdc \
 	  $(FABRIC_VIEWS)/
 
-# Layout picture of the routed fabric, drawn by the tile's picture script
+# Layout picture of the routed fabric, drawn by the tile's picture script.
+# It reads 6_final.odb as it stands: through fabric-final, ORFS would stream
+# the GDS again, under a sign-off run that may be reading it.
 FABRIC_PICTURES = $(FABRIC_WORK)/pictures
 .PHONY: fabric-pictures
-fabric-pictures: fabric-final
+fabric-pictures:
 	mkdir -p $(FABRIC_PICTURES)
 	QT_QPA_PLATFORM=offscreen TILE_PICTURE_ODB=$(abspath $(FABRIC_RESULTS))/6_final.odb \
 	  TILE_PICTURE_PNG=$(abspath $(FABRIC_PICTURES))/fabric_6_final.png \

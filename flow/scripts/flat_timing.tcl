@@ -63,19 +63,31 @@ set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 puts [format "flat timing: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup $tns $hold]
 
 # Clock arrivals at every register, tiles included
+# A register whose clock gate is held shut by a constant in this mode (for
+# example behind a tile input that the fabric ties off) gets no clock edge:
+# its arrival is infinite. Such registers are counted and named, and left
+# out of the spread, since they are never clocked in the mode.
 proc clock_spread {clock_name} {
   set late {}
   set early {}
+  set unclocked {}
   foreach pin [all_registers -clock $clock_name -clock_pins] {
     set reference [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match ICG* $reference]} continue
     set max_rise [get_property $pin arrival_max_rise]
     set min_rise [get_property $pin arrival_min_rise]
-    if {$max_rise eq "" || $max_rise > 1e6} continue
+    if {$max_rise eq "" || abs($max_rise) > 1e6 || abs($min_rise) > 1e6} {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
     lappend late $max_rise
     lappend early $min_rise
   }
   if {![llength $late]} { error "flat timing: no register clock pin of $clock_name has an arrival" }
+  if {[llength $unclocked]} {
+    puts [format "flat clock %s: %d register clock pins get no edge in this mode, e.g. %s" \
+      $clock_name [llength $unclocked] [join [lrange $unclocked 0 2] {, }]]
+  }
   set sum 0.0
   foreach value $late { set sum [expr {$sum + $value}] }
   return [list [llength $late] [tcl::mathfunc::min {*}$late] [expr {$sum / [llength $late]}] \
