@@ -151,6 +151,46 @@ macros. A dash means the stage does not give the figure.
      - 0
      - 12,272 (router, pass 0)
      - not recorded
+   * - tile-route-6
+     - a9583f8
+     - tile
+     - detailed route, stopped after its first pass
+     - \+0.001 (global route)
+     - 0
+     - met (global route)
+     - 0
+     - 11,814 (router, pass 0)
+     - not recorded
+   * - tile-route-7
+     - a9583f8 and single-cut supply stacks (not kept)
+     - tile
+     - detailed route, stopped in its second pass
+     - \+0.000 (global route)
+     - 0
+     - met (global route)
+     - 0
+     - 11,649 (router, pass 0)
+     - not recorded
+   * - fabric-route-2
+     - a9583f8
+     - fabric
+     - global route, stopped in hold repair (ODB-1200)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - not recorded
+   * - fabric-route-3
+     - b320ec9
+     - fabric
+     - GDS, three passes of detailed routing
+     - \+0.007 (signoff)
+     - 0
+     - -0.005 (signoff, FF)
+     - 0
+     - 530 (router, pass 2)
+     - not recorded
 
 Records
 =======
@@ -164,3 +204,5 @@ Records
 - `Tile routing: cell padding and M2 <tile_route_3.rst>`_
 - `Fabric constraints and first routing <fabric_route_1.rst>`_
 - `First full sign-off run of the tile <signoff_tile_1.rst>`_
+- `Tile routing: scan order by clock leaf, supply via stacks <tile_route_6.rst>`_
+- `Fabric routing on the routed tile's views <fabric_route_3.rst>`_

@@ -4,11 +4,14 @@ CHECKS_WORK ?= build/own_checks
 SCAN_TILE_DB ?= $(firstword $(wildcard build/tile/results/asap7/tile/base/6_final.odb) \
   build/tile/results/asap7/tile/base/3_place.odb)
 # Chain records: the location stitch after placement (3_), the order by clock
-# leaf after the tree (4_); a placed database goes with the first.
-SCAN_TILE_CHAINS = build/tile/reports/asap7/tile/base/$(if $(findstring 3_place,$(SCAN_TILE_DB)),3,4)_scan_chains.txt
+# leaf after the tree (4_); a placed database goes with the first, and a
+# database from before the reordering existed with the first too.
+SCAN_TILE_CHAINS = $(if $(findstring 3_place,$(SCAN_TILE_DB)),build/tile/reports/asap7/tile/base/3_scan_chains.txt,$(firstword \
+  $(wildcard build/tile/reports/asap7/tile/base/4_scan_chains.txt) build/tile/reports/asap7/tile/base/3_scan_chains.txt))
 SCAN_FABRIC_DB ?= $(firstword $(wildcard build/fabric/results/asap7/fabric/base/6_final.odb) \
   build/fabric/results/asap7/fabric/base/3_place.odb)
-SCAN_FABRIC_CHAINS = build/fabric/reports/asap7/fabric/base/$(if $(findstring 3_place,$(SCAN_FABRIC_DB)),3,4)_scan_chains.txt
+SCAN_FABRIC_CHAINS = $(if $(findstring 3_place,$(SCAN_FABRIC_DB)),build/fabric/reports/asap7/fabric/base/3_scan_chains.txt,$(firstword \
+  $(wildcard build/fabric/reports/asap7/fabric/base/4_scan_chains.txt) build/fabric/reports/asap7/fabric/base/3_scan_chains.txt))
 
 .PHONY: xcheck scan-tile scan-fabric
 

@@ -21,10 +21,13 @@ foreach file [list $tile_netlist $tile_spef $fabric_netlist $fabric_spef $sdc] {
 # Cell libraries of the corner
 set lib_corner [dict get {SS SS FF FF} $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# The platform's releases of each group (the FF corner also ships a later
+# SIMPLE_RVT, which the flow does not use)
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
 set libs {}
 foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    lappend libs {*}[glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*.lib*]
+  dict for {group release} $releases {
+    lappend libs {*}[glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_$release]
   }
 }
 if {[llength $libs] != 15} { error "flat timing: expected 15 Liberty files at $corner, found [llength $libs]" }
@@ -45,6 +48,17 @@ foreach tile $tiles {
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc $sdc
+# In shift the SDC holds scan_en at 1, and sta then passes no clock edge
+# through a clock gate whose test enable is held at 1: every gated register
+# would go untimed. The case is taken off scan_en here, so that the gates
+# pass the clock; the scan muxes are then timed both ways, which is the
+# more pessimistic reading. scan_en itself stays at 1 throughout shift, so
+# paths from it are not timed (a first run read a 14.4 ps hold miss from the
+# port to an SE pin, which shift never exercises).
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 
 puts "flat timing: corner $corner, mode $mode, [llength $libs] libraries, [llength $tiles] tiles"

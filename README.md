@@ -11,12 +11,14 @@ packet to the outputs that its group table names.
 
 ![Routed router tile after the first pass of detailed routing (run tile-route-5)](runs/tile_route.png)
 
-The design is not signed off. The tile has been taken to GDS and through a
-full sign-off run, but its detailed routing stopped after the first pass, so
-routing, DRC and LVS fail. The fabric has been taken through global route
-and one pass of detailed routing, with no GDS and no full sign-off run yet.
-The RTL is not frozen. Figures below come from the commits named with them;
-the tile sign-off figures are from commit 5bfe23b.
+![Routed fabric after three passes of detailed routing (run fabric-route-3)](runs/fabric_route.png)
+
+The design is not signed off. Both levels have been routed and streamed to
+GDS and have had a full sign-off run, but the detailed routing of neither
+level converges, so routing, DRC and LVS fail at both. The RTL is frozen at
+commit ed85924. Figures below come from the commits named with them; the tile
+sign-off figures are from commit 5bfe23b, the fabric's from its layout at commit b320ec9, judged with the
+configuration and scripts as committed with this README.
 
 ## Targets and results
 
@@ -31,16 +33,19 @@ the tile sign-off figures are from commit 5bfe23b.
 | Tile placed setup slack at SS, 1.176 ns | WNS at least -0.059 ns | +0.039 ns (ideal clock) | tile-place-depth25, ed85924 |
 | Fabric outline | multiple of 50 um, bumps centered | 450 x 200 um, 25.0 um bump margins | fabric-place-450, ed85924 |
 | Channels between tiles | at most 12 um | 9.966 to 10.014 um | fabric-place-450, ed85924 |
-| Fabric placed setup slack at SS | not negative | +0.021 ns (ideal clocks) | fabric-place-450, ed85924 |
-| Fabric top's own cells | 22,000 planned ceiling | 24,246 at synthesis | fabric-place-450, ed85924 |
+| Fabric top's own cells | 22,000 planned ceiling | 23,627 at synthesis (signoff's count, tiles left out) | signoff-fabric-1, b320ec9 |
 | Tile clock skew | 80 ps | 38.7 ps at SS, 36.4 ps at FF (routed, own script); signoff 34.9 ps | tile-route-5, 5bfe23b |
 | SLVT share of tile cells | at most 35% | 0.5% (140 of 28,338, routed netlist) | tile-route-5, 5bfe23b |
 | Tile setup and hold, extracted | not negative | setup -18.2 ps at SS (13 endpoints), hold +5.0 ps at FF; estimates on an unfinished routing | signoff-tile-2, 5bfe23b |
 | Tile static IR drop, own grid | 0.64% at virus power (0.8% at 1.25 times) | VDD 0.414%, VSS 0.440% at 9.42 mW | signoff-tile-2, 5bfe23b |
 | Tile routing, DRC, LVS | clean | 8,051 router markers, 368 DRC markers, 480 shorts (first routing pass only) | signoff-tile-2, 5bfe23b |
-| Fabric clock skew | 100 ps | not measured on a routed fabric | |
-| Fabric setup at global route | not negative | -48.6 ps on 6 bridge credit counters | fabric-route-1, af0be97 |
-| Fabric routing, timing, IR per tile, DRC, LVS | see the specification | not run: no routed fabric | fabric-route-1, af0be97 |
+| Tile hold buffers | (none set) | 453 with the scan order by clock leaf, against about 2,650 | tile-route-6, a9583f8 |
+| Fabric setup and hold, extracted, tiles as Liberty views | not negative | setup +6.6 ps at SS; hold -4.5 ps at FF on 2 endpoints | signoff-fabric-1, b320ec9 |
+| Fabric flat timing (sta, every tile by its own netlist and SPEF) | not negative | setup -3.3 ps at SS in func (tile 0's local outputs into local stage 0); hold -4.5 ps at FF in func and shift (scan input of clk_rst_n_root_q); SS shift passes | flat-timing, b320ec9 |
+| Fabric clock skew, flat | 100 ps | clk 93.3 ps, link_clk 51.8 ps at SS in func (own script) | flat-timing, b320ec9 |
+| Static IR drop at 1.25 times virus power, each placed tile | 3% a rail | VDD 2.778% at worst (u_tile0), VSS 2.501% (u_tile3) (own script) | ir-tiles, b320ec9 |
+| Static IR drop of the top's own cells | 1.76% (signoff's bar for the top) | VDD 4.027% at a clock delay buffer in the middle channel, VSS within | signoff-fabric-1, b320ec9 |
+| Fabric routing, DRC, LVS | clean | 530 router violations after three passes; signoff: 347 DRC markers outside the stock rules in 180 of 900 windows, 3 LVS shorts | fabric-route-3, signoff-fabric-1, b320ec9 |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -49,7 +54,9 @@ Run records are in [runs/](runs/runs.rst).
 Closed:
 
 - Specification, interface and design review in `doc/`.
-- RTL of every unit at full size, one module per file, in `rtl/`.
+- RTL of every unit at full size, one module per file, in `rtl/`, frozen at
+  commit ed85924 (Twite-MCR specification, first section). A later RTL change
+  needs a reason from a report, a review or a failing test.
 - Reference model (`model/twite_ref.py`), case generators and self-checking
   benches for both levels. `signoff run --only lock,design,bench,coverage`
   passes at both levels with 100% of lines and branches covered, and the
@@ -61,35 +68,59 @@ Closed:
   and each faulty variant fails (Protocol models, `model/README.rst`).
 - Our own four-state simulation (`make xcheck`) and scan shift simulation
   (`make scan-tile` on the routed tile, four chains of 991 and 992 flops;
-  `make scan-fabric` on the placed fabric, 36 chains).
+  `make scan-fabric` on the placed fabric, 36 chains; on the routed fabric it
+  had not finished when these figures were written).
 - Constraints for the modes `func` and `shift` at both levels;
   `signoff run --early` passes on the placed tile and on the synthesized
-  fabric, and signoff's crossings check passes on the fabric's global-route
-  netlist with the listed crossings.
+  fabric.
 - The tile routed to GDS with its views (LEF with the M6 bands open, Liberty
   at SS and FF, each from its own session), and a full sign-off run of the
   tile recorded in [runs/signoff_tile_1.rst](runs/signoff_tile_1.rst). Its
   bench, gatesim, equivalence, crossings, power and IR checks pass.
+- Scan chains are reordered by clock leaf after the tree, at both levels,
+  which cut the tile's hold buffers from about 2,650 to 453
+  ([runs/tile_route_6.rst](runs/tile_route_6.rst)).
+- The fabric routed to GDS (fabric-route-3: three passes of detailed
+  routing, 530 violations left) and a full sign-off run of the fabric
+  recorded in [runs/signoff_fabric_1.rst](runs/signoff_fabric_1.rst). Its
+  bench, gatesim, mutants (two survivors, listed in the record),
+  coverage, equivalence, crossings, power, constraints and clock checks pass, and setup passes (+6.6 ps at SS through
+  the tile's views). The fabric's setup at global route, 48.6 ps short in
+  fabric-route-1, is met by placement and synthesis settings alone
+  ([runs/fabric_route_3.rst](runs/fabric_route_3.rst)).
+- Our own checks on the routed fabric: per-tile IR (`make ir-tiles`, every
+  tile within 3%, the worst at 2.778%) and flat timing (`make flat-timing`,
+  four sessions, results below).
 
 Open:
 
-- Tile detailed routing does not converge. Padding and leaving M2 to pin
-  access cut the violations after the second pass from 3,604 to 2,198, but
-  the pass after that still left 1,829, so the routed tile of this landing is
-  the first pass alone ([runs/tile_route_3.rst](runs/tile_route_3.rst)).
-  Its routing, DRC, LVS, setup (-18.2 ps), clock slew and slew misses stand in
-  `signoff/pending`.
-- The fabric's detailed routing left 12,272 violations after its first pass
-  and was stopped ([runs/fabric_route_1.rst](runs/fabric_route_1.rst)). The
-  fabric has no GDS, flat timing, per-tile IR or sign-off run yet. Its setup at
-  global route misses by 48.6 ps on six bridge credit counters.
-- The flat timing script (`make flat-timing`), the per-tile IR script
-  (`make ir-tiles`), the fabric views (`make fabric-views`) and `make signoff`
-  are written but have not run, because they need the routed fabric.
-- The RTL is not frozen: the fabric's first full run has not yet shown
-  whether it calls for RTL changes.
-- The fabric's own logic is 24,246 cells, over the planned ceiling of 22,000
+- Detailed routing does not converge at either level. In the tile every
+  first pass leaves about 11,700 violations, mostly M2 end-of-line keep-outs
+  at pin access spread over the whole tile, and passes take 35 to 47 minutes;
+  neither the scan order by clock leaf nor single-cut supply stacks changed
+  that ([runs/tile_route_6.rst](runs/tile_route_6.rst)). The routed tile of
+  record is still the first pass of tile-route-5, and its routing, DRC, LVS,
+  setup (-18.2 ps), clock slew and slew misses stand in `signoff/pending`.
+- The fabric's routing, DRC and LVS fail on its unfinished routing, its hold
+  misses by 4.5 ps on two scan inputs at FF, three input buffers exceed the
+  slew limit, and its own cells' VDD drop reaches 4.027% at a clock buffer in
+  the middle channel against signoff's 1.76% for the top. No ECO stage has
+  run on the routed fabric yet. Each miss stands in `signoff/pending`
+  ([runs/signoff_fabric_1.rst](runs/signoff_fabric_1.rst)).
+- Flat timing misses setup by 3.3 ps at SS in func on tile 0's local outputs
+  into local stage 0, where the tile's Liberty views read +6.6 ps, and hold by
+  4.5 ps at FF in both modes on the scan input of `clk_rst_n_root_q`
+  ([runs/signoff_fabric_1.rst](runs/signoff_fabric_1.rst)).
+- `make fabric-views` and `make handoff` have not run.
+- Two mutants survived the fabric's sign-off draw (an owed-credit bit of a
+  tile input stuck at 0, and a reset priority bit of the switch allocator
+  inverted); neither has a better test yet
+  ([runs/signoff_fabric_1.rst](runs/signoff_fabric_1.rst)).
+- The fabric's own logic is 23,627 cells, over the planned ceiling of 22,000
   (the sign-off size bar of 1.5 times the plan, 33,000, holds).
+- Weakness: a mutant that flips the RTL's scan_out tie would go unnoticed,
+  since the benches, which also run on the netlist, only require scan_out to
+  be known after reset ([runs/signoff_tile_1.rst](runs/signoff_tile_1.rst)).
 
 ## Building and testing
 
@@ -106,8 +137,9 @@ It runs `signoff run --only lock,design,bench,coverage` and the mutant draw
 at both levels, the four-state simulation, the tile flow through placement
 with its floorplan, scan and supply check and the scan shift simulation, and
 `signoff run --early` on the placed tile and the synthesized fabric. On a
-clean checkout with an empty HOME it passed in 17.9 minutes at commit
-c8e6af6, with the flow and the mutant draws side by side.
+clean checkout with an empty HOME it passed in 22.8 minutes at commit
+15be407, beside the fabric's sign-off run (17.9 minutes at c8e6af6 on an idle
+machine), with the flow and the mutant draws side by side.
 
 Other targets:
 
@@ -119,7 +151,7 @@ Other targets:
 | `make tile-check`, `make fabric-check` | holds a placed level to its floorplan and scan targets |
 | `make xcheck`, `make scan-tile`, `make scan-fabric` | four-state simulation and scan shift simulation |
 | `make tile-cts`, `make tile-grt`, `make tile-route`, `make tile-final`, `make tile-views` | the tile's later stages and its views for the fabric |
-| `make fabric-cts`, `make fabric-grt`, `make fabric-route`, `make fabric-final`, `make fabric-views` | the fabric's later stages and its views |
+| `make fabric-cts`, `make fabric-grt`, `make fabric-route`, `make fabric-final`, `make fabric-views`, `make fabric-pictures` | the fabric's later stages, its views and its layout picture |
 | `make tile-clock-check`, `make slvt-share`, `make flat-timing`, `make ir-tiles` | skew, SLVT share, flat timing and per-tile IR against the specification |
 | `make signoff` | both levels to GDS, the sign-off command on each and our own checks (hours, outside CI) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff` |
