@@ -859,7 +859,10 @@ derived from the structure and will be replaced by the scan-inserted netlists.
 The top's own logic is 24,246 cells at synthesis, of which 9,470 are
 sequential after placement (run fabric-place-450). That is above the
 customer's estimate of 11,000 cells and above the planned ceiling of 22,000,
-because the bridge FIFOs alone hold 6,144 word flops.
+because the bridge FIFOs alone hold 6,144 word flops. Synthesized without
+the platform's adder map, the top's own logic is 23,627 cells (run
+fabric-route-3), and its scan-inserted chains are 2,760, 2,761, 1,888 and
+1,889 flops long, so that a load takes 2,761 cycles or 27.6 us at 100 MHz.
 
 
 Verification
