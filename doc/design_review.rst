@@ -77,7 +77,9 @@ kept with the run records.
        -ignore_clock_latency with a hold false path and are listed as
        qualified crossings.
      - signoff on the fabric: constrained, exceptions, crossings and slack in
-       both modes at SS and FF
+       both modes at SS and FF. Run signoff-fabric-1: constrained, exceptions
+       and crossings pass, setup passes (+6.6 ps at SS); hold misses by
+       4.5 ps at FF on two scan inputs in clk, not on a crossing
    * - R6
      - A configuration packet is written when it leaves the head, but the
        flit behind it looked the table up on arrival. Cluster 0 writes entry 5
@@ -120,7 +122,11 @@ kept with the run records.
      - The fabric outline is a multiple of 50 um with the bumps centered, the
        top grid is sized from the worst tile, and the tile follows 54%.
      - signoff ir on the fabric with each tile at its own power, per-tile IR
-       report of all eight tiles and the bridges
+       report of all eight tiles and the bridges. Run signoff-fabric-1 with
+       make ir-tiles: every tile within 3% (worst u_tile0, VDD 2.778%, end
+       tiles 3 and 7 at 2.680% and 2.564%), bridges at most 1.409%; signoff
+       ir fails on VDD at 4.027% at a clock buffer of the top in the middle
+       channel
    * - R10
      - With the M6 bands at the outer sixths of the tile, the port buffers
        along the north and south edges lie under no M6, and their current
@@ -131,7 +137,9 @@ kept with the run records.
        the bands, and every buffer and table entry clock-gated by its write
        enable.
      - signoff ir on the tile at the tile virus, worst instance per rail with
-       its position
+       its position. Run signoff-tile-2: VDD 0.414% at ``_32544_`` (81.54,
+       20.79 um), VSS 0.440% at a clock buffer (81.22, 30.24 um), against
+       0.64%
    * - R11
      - Choosing ``TABLE_DEPTH`` to come nearest the size estimate could be read
        as logic added to reach a size.
