@@ -143,6 +143,10 @@ first run stopped on its own count of Liberty files (16 for 15), since the
 platform ships a second SIMPLE_RVT release at FF; the script now names the
 releases that the flow uses.
 
-``make scan-fabric`` on the routed fabric had not finished when this record was
-written (Icarus, started at 20:51 beside the other runs); until it ends, the
-scan shift of the routed fabric counts as not run.
+``make scan-fabric`` on the routed fabric (Icarus, 36 chains: the tiles'
+chains from the routed tile's netlist, the top's four as reordered by clock
+leaf): PASS, every chain's scan_out repeats its scan_in after as many cycles
+as the chain has flops::
+
+   SCAN: chain 35, 1889 flops, scan_out repeats scan_in after 1889 cycles
+   SCAN PASS: 36 chains shifted over 3017 cycles

@@ -68,8 +68,7 @@ Closed:
   and each faulty variant fails (Protocol models, `model/README.rst`).
 - Our own four-state simulation (`make xcheck`) and scan shift simulation
   (`make scan-tile` on the routed tile, four chains of 991 and 992 flops;
-  `make scan-fabric` on the placed fabric, 36 chains; on the routed fabric it
-  had not finished when these figures were written).
+  `make scan-fabric` on the routed fabric, 36 chains).
 - Constraints for the modes `func` and `shift` at both levels;
   `signoff run --early` passes on the placed tile and on the synthesized
   fabric.
