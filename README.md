@@ -136,9 +136,10 @@ It runs `signoff run --only lock,design,bench,coverage` and the mutant draw
 at both levels, the four-state simulation, the tile flow through placement
 with its floorplan, scan and supply check and the scan shift simulation, and
 `signoff run --early` on the placed tile and the synthesized fabric. On a
-clean checkout with an empty HOME it passed in 22.8 minutes at commit
-15be407, beside the fabric's sign-off run (17.9 minutes at c8e6af6 on an idle
-machine), with the flow and the mutant draws side by side.
+clean checkout with an empty HOME it passed in 20.7 minutes at commit
+7210046 (the commits after it change only documents), and in 22.8 minutes
+at 15be407 beside the fabric's sign-off run, with the flow and the mutant
+draws side by side.
 
 Other targets:
 
