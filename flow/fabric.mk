@@ -91,8 +91,12 @@ fabric-cts: fabric-place
 fabric-grt: fabric-cts
 	$(FABRIC_LATE) grt
 
+# FABRIC_DRT_PASSES caps detailed routing at that many passes (the router's
+# own limit is 64); the database is written when the last pass ends.
 fabric-route: fabric-cts
-	$(FABRIC_LATE) $(FABRIC_RESULTS)/5_2_route.odb
+	$(FABRIC_LATE) $(if $(FABRIC_DRT_PASSES),DETAILED_ROUTE_ARGS="-save_guide_updates -verbose 1 \
+	  -droute_end_iter $(shell expr $(FABRIC_DRT_PASSES) - 1) -drc_report_iter_step 1") \
+	  $(FABRIC_RESULTS)/5_2_route.odb
 
 # Filler cells, extraction, final database, netlist and GDS
 fabric-final: fabric-route

@@ -93,3 +93,14 @@ The per-tile IR script (``tests/ir/ir_per_tile.py``) read this run's voltage
 files without error, and failed as it should when the tile's folder was given
 in place of the fabric's, since that holds none of the eight tile instances.
 It has not run on a fabric.
+
+Third run, with the pending list
+================================
+
+The same command ran again at commit 8555add on the same routed tile (-j 6,
+about 16 minutes), after the tile's misses had gone into signoff/pending. Its
+verdict is SIGNOFF OPEN: 21 checks pass, and routing, drc, lvs, slack, clocks
+and electrical fail with the figures of their pending rows. The figures are
+those of the second run (setup -18.2 ps, hold +5.0 ps at FF, 13 endpoints),
+except that the slew list now counts 26 pins at SS and 9 at TT. The fabric's
+levels check reads this verdict, so it no longer fails on the tile.

@@ -60,7 +60,14 @@ export PRE_CTS_TCL = flow/fabric/clock_tree.tcl
 export POST_CTS_TCL = flow/fabric/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FABRIC_TILE_LIB_SLOW = $(FABRIC_TILE_ABSTRACT)/twite_tile_WC.lib
-export HOLD_SLACK_MARGIN = 5
+# Margins beyond the SDC: in fabric-route-3 sign-off read hold 9.5 ps below
+# what the flow had repaired to (scan inputs of clk_rst_n_root_q at FF), flat
+# timing read setup 3.3 ps short on tile 0's local outputs where the tile's
+# Liberty view left +6.6 ps, and three input-port wires reached 0.352 ns of
+# slew at SS once routed.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 8
+export SLEW_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # routing

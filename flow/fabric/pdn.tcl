@@ -61,5 +61,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # tiles: their M6 straps are the supply pins
-define_pdn_grid -name tiles -macro -cells twite_tile -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+# The halo is 0.1 um smaller than the rows' 1 um (MACRO_ROWS_HALO_X/Y), so the
+# channels' M5 straps reach past the first rail beside a tile. With equal halos
+# they ended 11 nm beyond that rail, which got no via stack: in fabric-route-3
+# the VDD rail of the middle channel's lowest row was fed along M1 and M2 only,
+# and sign-off read 4.03% of drop there (1% elsewhere).
+define_pdn_grid -name tiles -macro -cells twite_tile -voltage_domains CORE -halo {0.9 0.9 0.9 0.9}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
