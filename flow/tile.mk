@@ -44,8 +44,12 @@ tile-grt: tile-cts
 	$(TILE_LATE_FLOW) grt
 
 # Global and detailed route
+# TILE_DRT_PASSES caps detailed routing at that many passes (the router's own
+# limit is 64); the database is written when the last pass ends.
 tile-route: tile-cts
-	$(TILE_LATE_FLOW) $(TILE_RESULTS)/5_2_route.odb
+	$(TILE_LATE_FLOW) $(if $(TILE_DRT_PASSES),DETAILED_ROUTE_ARGS="-save_guide_updates -verbose 1 \
+	  -droute_end_iter $(shell expr $(TILE_DRT_PASSES) - 1) -drc_report_iter_step 1") \
+	  $(TILE_RESULTS)/5_2_route.odb
 
 # Repair of the last violations on the routed database. eco.tcl rewrites
 # 5_2_route.odb only when it changes something, and keeps the database from

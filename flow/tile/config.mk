@@ -68,6 +68,11 @@ export TILE_SCAN_CHAINS = 4
 # Timing repair waits for the SDC to be read against the tree in post_cts.tcl.
 # SDC_FILE is unset in that stage, so the path goes under a name of its own.
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Leaf clusters at most 20 um across: with the builder's 50 um, a clock gate's
+# 14 registers spread over 20 x 27 um got one leaf, and its clock pins reached
+# 66 ps of slew at TT.
+export CTS_CLUSTER_DIAMETER = 20
 export TILE_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
 
@@ -75,6 +80,12 @@ export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
 # flat timing of the fabric reads hold inside a block 4 to 6 ps worse than
 # the block alone.
 export HOLD_SLACK_MARGIN = 8
+
+# Setup and slew margins: the first sign-off of tile-route-5 read setup
+# -18.2 ps (rst_n into output registers) and 26 slew pins at 0.328 ns, where
+# the flow had met both at global route.
+export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/pre_grt.tcl
