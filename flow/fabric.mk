@@ -98,8 +98,22 @@ fabric-route: fabric-cts
 	  -droute_end_iter $(shell expr $(FABRIC_DRT_PASSES) - 1) -drc_report_iter_step 1") \
 	  $(FABRIC_RESULTS)/5_2_route.odb
 
+# Repair of the last timing misses on the routed database. eco.tcl rewrites
+# 5_2_route.odb only when it changes something, and keeps the database from
+# before as 5_2_route_pre_eco.odb. The stage is run again whenever the routed
+# database or the scripts differ from the checksums of its last run.
+FABRIC_ECO_DONE = $(FABRIC_RESULTS)/5_4_eco.done
+FABRIC_ECO_INPUTS = $(FABRIC_RESULTS)/5_2_route.odb flow/fabric/eco.tcl flow/fabric/repair.tcl
+.PHONY: fabric-eco
+fabric-eco: fabric-route
+	if ! sha1sum $(FABRIC_ECO_INPUTS) | cmp -s - $(FABRIC_ECO_DONE); then \
+	  $(FABRIC_LATE) run RUN_SCRIPT=$(abspath flow/fabric/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	    $(if $(FABRIC_DRT_PASSES),FABRIC_ECO_DRT_PASSES=$(FABRIC_DRT_PASSES)) \
+	    && sha1sum $(FABRIC_ECO_INPUTS) > $(FABRIC_ECO_DONE); \
+	fi
+
 # Filler cells, extraction, final database, netlist and GDS
-fabric-final: fabric-route
+fabric-final: fabric-eco
 	$(FABRIC_LATE) finish
 
 fabric-gds: fabric-final

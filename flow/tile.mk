@@ -53,13 +53,15 @@ tile-route: tile-cts
 
 # Repair of the last violations on the routed database. eco.tcl rewrites
 # 5_2_route.odb only when it changes something, and keeps the database from
-# before as 5_2_route_pre_eco.odb.
+# before as 5_2_route_pre_eco.odb. The stage is run again whenever the routed
+# database or the scripts differ from the checksums of its last run.
 TILE_ECO_DONE = $(TILE_RESULTS)/5_4_eco.done
+TILE_ECO_INPUTS = $(TILE_RESULTS)/5_2_route.odb flow/tile/eco.tcl flow/tile/repair.tcl
 tile-eco: tile-route
-	if [ ! -e $(TILE_ECO_DONE) -o $(TILE_RESULTS)/5_2_route.odb -nt $(TILE_ECO_DONE) \
-	    -o flow/tile/eco.tcl -nt $(TILE_ECO_DONE) ]; then \
+	if ! sha1sum $(TILE_ECO_INPUTS) | cmp -s - $(TILE_ECO_DONE); then \
 	  $(TILE_LATE_FLOW) run RUN_SCRIPT=$(abspath flow/tile/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	    && touch $(TILE_ECO_DONE); \
+	    $(if $(TILE_DRT_PASSES),TILE_ECO_DRT_PASSES=$(TILE_DRT_PASSES)) \
+	    && sha1sum $(TILE_ECO_INPUTS) > $(TILE_ECO_DONE); \
 	fi
 
 # Filler cells, extraction, final database, netlist and GDS

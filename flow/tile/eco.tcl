@@ -72,8 +72,11 @@ dict for {name key} $after {
 }
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The router restarts from its first pass on a routed database, so the ECO
+# takes the same cap on passes as the tile's routing.
+set passes [expr {[info exists ::env(TILE_ECO_DRT_PASSES)] ? $::env(TILE_ECO_DRT_PASSES) : 64}]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $results/maze_eco.log \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter [expr {$passes - 1}] -verbose 1
 if {![design_is_routed]} {
   error "eco: unrouted nets after the repair"
 }
