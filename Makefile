@@ -14,6 +14,7 @@ all: check
 include flow/tile.mk
 include flow/fabric.mk
 include tests/checks.mk
+include tests/formal/formal.mk
 
 # Case files for the benches, generated from the reference model
 cases:
@@ -55,7 +56,7 @@ early-fabric: fabric-synth
 # placed, so each flow step runs in a make of its own. The flow and the mutant
 # draws run side by side.
 check:
-	$(MAKE) bench xcheck
+	$(MAKE) bench xcheck formal-mutants
 	$(MAKE) -j2 check-flow check-mutants
 
 check-flow:

@@ -172,8 +172,7 @@ def checked_config(tables, trees):
     return config
 
 
-def base_case(outdir):
-    tables = base_tables()
+def base_script(tables):
     config = checked_config(tables, BASE_TREES)
     script = Script()
     for port, flit, vc in config.packets():
@@ -186,6 +185,11 @@ def base_case(outdir):
                 script.flit("row%d_%s" % (row, side),
                             ref.config_flit(rid(tile), ref.OP_MASKS, group, ref.mask_data(entry.normal, entry.escape)))
     script.barrier()
+    return script
+
+
+def base_case(outdir):
+    script = base_script(base_tables())
     write_lines(os.path.join(outdir, "fabric_base_config.hex"), script.text())
 
     fabric = ref.Fabric(QUADRANT, DEPTH)
@@ -195,6 +199,33 @@ def base_case(outdir):
     fabric.run([("local0", ref.config_flit(rid(0), ref.OP_NEXT, 3, ref.next_data(2, 0, 0, 0)), 0),
                 ("local0", ref.config_flit(rid(0), ref.OP_MASKS, 3, ref.mask_data(N, N)), 0)])
     write_lines(os.path.join(outdir, "fabric_entry3_route.hex"), route_lines(fabric))
+
+
+# A turn on top of the base configuration: cluster 2 to cluster 7 along row 0 and north at tile 3, so
+# that tile 3's north output serves its west input as well as its local input
+
+TURN_GROUP = 15
+
+
+def turn_case(outdir):
+    tables = base_tables()
+    tables[2][TURN_GROUP] = ref.Entry(E, E, (0, 0, TURN_GROUP, 0))
+    tables[3][TURN_GROUP] = ref.Entry(N, N, (TURN_GROUP, 0, 0, 0))
+    tables[7][TURN_GROUP] = ref.Entry(L, L)
+    checked_config(tables, BASE_TREES + [("local2", TURN_GROUP, ["local7"])])
+    script = Script()
+    for tile in (2, 3, 7):
+        entry = tables[tile][TURN_GROUP]
+        source = "local%d" % tile
+        script.flit(source, ref.config_flit(rid(tile), ref.OP_NEXT, TURN_GROUP, ref.next_data(*entry.next)))
+        script.flit(source, ref.config_flit(rid(tile), ref.OP_MASKS, TURN_GROUP,
+                                            ref.mask_data(entry.normal, entry.escape)))
+    script.barrier()
+    write_lines(os.path.join(outdir, "fabric_turn_config.hex"), script.text())
+
+    fabric = ref.Fabric(QUADRANT, DEPTH)
+    fabric.run(base_script(base_tables()).model_flits() + script.model_flits())
+    write_lines(os.path.join(outdir, "fabric_turn_route.hex"), route_lines(fabric))
 
 
 # Escape timing: every input of every tile carries a flow that ends at the tile's own cluster
@@ -579,6 +610,7 @@ def main():
     outdir = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
     os.makedirs(outdir, exist_ok=True)
     base_case(outdir)
+    turn_case(outdir)
     timing_case(outdir)
     tables_case(outdir, ref.TABLE_DEPTH)
     config_case(outdir)

@@ -266,6 +266,10 @@ module fabric_tb;
   int          escape_expect [int];
   int          escape_floor = 0;
 
+  // Escape flits of one source that share their outputs with a stream, and their latency bound
+  int          share_source = -1;
+  int          share_limit = 0;
+
   // Flits that a port drop must discard
   bit          must_drop [int];
 
@@ -438,6 +442,11 @@ module fabric_tb;
                        port_name(source), port_name(exit_port), clk_cycles - longint'(send_cycle[source][seq]),
                        escape_expect[source * SEQS + seq]));
     end
+    if (source == share_source && tag_vc == 1
+        && clk_cycles - longint'(send_cycle[source][seq]) > longint'(share_limit))
+      fail($sformatf("flit %012h from %s reached %s after %0d cycles, at most %0d expected under round robin",
+                     flit, port_name(source), port_name(exit_port), clk_cycles - longint'(send_cycle[source][seq]),
+                     share_limit));
     if (escape_floor > 0 && tag_vc == 0 && vc
         && clk_cycles - longint'(send_cycle[source][seq]) < longint'(escape_floor))
       fail($sformatf("flit %012h from %s reached %s on the escape VC after %0d cycles, before any head can be eligible",
@@ -1256,6 +1265,30 @@ module fabric_tb;
                      probe_latency, probe_vc));
     drain_pct[1][0] = 100;
     wait_quiet(60, 4000);
+    check_credits_at_rest();
+    check_tagged_done();
+
+    // Round robin at tile 3's north output: cluster 2 streams to cluster 7 through tile 3's west input
+    // while cluster 3 sends an escape flit to cluster 7 every eighth cycle. Each arbiter moves its pointer
+    // past the stream's head, so an escape flit waits at most one cycle at tile 3 and one at tile 7, on
+    // top of the 6 cycles without contention.
+    run_script("fabric_turn_config.hex");
+    load_route("fabric_turn_route.hex");
+    gen_group[2][0] = 6'd15;
+    gen_group[2][1] = 6'd15;
+    gen_on[2] = 1'b1;
+    cycles(100);
+    share_source = 3;
+    share_limit = 8;
+    for (int n = 0; n < 16; n++)
+      push_tagged(3, 1, 1, 7);
+    measure(160, rate);
+    $display("INFO local7 busy %0.3f with the stream and the escape flits", rate[7]);
+    if (rate[7] < 0.95)
+      fail($sformatf("local7 delivers %0.3f flits per cycle, the stream did not fill tile 3's north output", rate[7]));
+    generators_off();
+    wait_quiet(60, 4000);
+    share_source = -1;
     check_credits_at_rest();
     check_tagged_done();
   endtask
