@@ -5,10 +5,11 @@ design = "designs/fabric.json"
 # tool gets four times its default time.
 patience = 4
 
-# The flow's work folder; another run's folder is judged with
-# -D fabric_work=FOLDER.
+# The flow's work folders; other runs' folders are judged with
+# -D fabric_work=FOLDER and -D tile_work=FOLDER.
 [vars]
 fabric_work = "build/fabric"
+tile_work = "build/tile"
 
 [files]
 synth = "$fabric_work/results/asap7/fabric/base/1_2_yosys.v"
@@ -83,9 +84,9 @@ VSS = [
 # The router tile, hardened at its own level
 [[macro]]
 name = "twite_tile"
-lef = "build/fabric/tile_abstract/twite_tile.lef"
-gds = "build/tile/results/asap7/tile/base/6_final.gds"
-lib = { slow = "build/fabric/tile_abstract/twite_tile_WC.lib", typical = "build/fabric/tile_abstract/twite_tile_TC.lib", fast = "build/fabric/tile_abstract/twite_tile_BC.lib" }
+lef = "$fabric_work/tile_abstract/twite_tile.lef"
+gds = "$tile_work/results/asap7/tile/base/6_final.gds"
+lib = { slow = "$fabric_work/tile_abstract/twite_tile_WC.lib", typical = "$fabric_work/tile_abstract/twite_tile_TC.lib", fast = "$fabric_work/tile_abstract/twite_tile_BC.lib" }
 
 # Clock-domain crossings of the link bridges (doc/spec.rst, Link bridges)
 

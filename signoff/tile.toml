@@ -2,10 +2,15 @@
 include = "signoff/tile.limits.toml"
 design = "designs/tile.json"
 
+# The flow's work folder; another run's folder is judged with
+# -D tile_work=FOLDER.
+[vars]
+tile_work = "build/tile"
+
 [files]
-synth = "build/tile/results/asap7/tile/base/1_2_yosys.v"
-odb = "build/tile/results/asap7/tile/base/6_final.odb"
-gds = "build/tile/results/asap7/tile/base/6_final.gds"
+synth = "$tile_work/results/asap7/tile/base/1_2_yosys.v"
+odb = "$tile_work/results/asap7/tile/base/6_final.odb"
+gds = "$tile_work/results/asap7/tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
