@@ -61,8 +61,10 @@ Closed:
   benches for both levels. `signoff run --only lock,design,bench,coverage`
   passes at both levels with 100% of lines and branches covered, and the
   mutant draws pass at both levels in CI (tile 30 of 30 and 20 of 20, fabric
-  28 of 30 and 20 of 20; the two fabric survivors are explained in
-  [runs/fabric_mutants.rst](runs/fabric_mutants.rst)).
+  28 of 30 and 20 of 20). Both fabric survivors are answered
+  ([runs/fabric_mutants.rst](runs/fabric_mutants.rst)): the fabric bench now
+  fails on the round-robin one, and `make formal-mutants` (in CI) proves the
+  owed-credit one equivalent by k-induction and refutes a control mutant.
 - Murphi models of the credit link, the bridge handshake as built, the escape
   rule and the allocation pipeline (`make model`); each shipped model passes
   and each faulty variant fails (Protocol models, `model/README.rst`).
@@ -110,11 +112,12 @@ Open:
   into local stage 0, where the tile's Liberty views read +6.6 ps, and hold by
   4.5 ps at FF in both modes on the scan input of `clk_rst_n_root_q`
   ([runs/signoff_fabric_1.rst](runs/signoff_fabric_1.rst)).
-- `make fabric-views` and `make handoff` have not run.
-- Two mutants survived the fabric's sign-off draw (an owed-credit bit of a
-  tile input stuck at 0, and a reset priority bit of the switch allocator
-  inverted); neither has a better test yet
-  ([runs/signoff_fabric_1.rst](runs/signoff_fabric_1.rst)).
+- `make fabric-views` and `make handoff` ran once, on fabric-route-3 and
+  tile-route-5; the views are not signed off with them. `make signoff` has
+  not yet run from a clean checkout in one go, although each of its steps has
+  run on its own.
+- A new full mutant draw of the fabric has not run since the round-robin case
+  was added.
 - The fabric's own logic is 23,627 cells, over the planned ceiling of 22,000
   (the sign-off size bar of 1.5 times the plan, 33,000, holds).
 - Weakness: a mutant that flips the RTL's scan_out tie would go unnoticed,
@@ -126,14 +129,16 @@ Open:
 The project needs these installed tools: `signoff` (the project's sign-off
 command; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts
 with the asap7 platform (`$FLOW_HOME`), OpenROAD, Yosys with read_slang,
-Verilator, Icarus Verilog, and rumur (Debian package) for the Murphi models.
+SymbiYosys with yosys-smtbmc and Yices, Verilator, Icarus Verilog, and rumur
+(Debian package) for the Murphi models.
 
 The test command, which CI runs through `.ci/run`, is:
 
     make check
 
 It runs `signoff run --only lock,design,bench,coverage` and the mutant draw
-at both levels, the four-state simulation, the tile flow through placement
+at both levels, the formal check of the owed-credit mutant
+(`make formal-mutants`), the four-state simulation, the tile flow through placement
 with its floorplan, scan and supply check and the scan shift simulation, and
 `signoff run --early` on the placed tile and the synthesized fabric. On a
 clean checkout with an empty HOME it passed in 20.7 minutes at commit
