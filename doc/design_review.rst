@@ -79,7 +79,10 @@ kept with the run records.
      - signoff on the fabric: constrained, exceptions, crossings and slack in
        both modes at SS and FF. Run signoff-fabric-1: constrained, exceptions
        and crossings pass, setup passes (+6.6 ps at SS); hold misses by
-       4.5 ps at FF on two scan inputs in clk, not on a crossing
+       4.5 ps at FF on two scan inputs in clk, not on a crossing. Run
+       signoff-fabric-2 (fabric-route-4): the same checks pass and setup
+       passes; hold misses by 10.4 ps at FF on 7 link inputs into the west
+       bridge, inside link_clk and not on a crossing
    * - R6
      - A configuration packet is written when it leaves the head, but the
        flit behind it looked the table up on arrival. Cluster 0 writes entry 5
@@ -126,7 +129,10 @@ kept with the run records.
        make ir-tiles: every tile within 3% (worst u_tile0, VDD 2.778%, end
        tiles 3 and 7 at 2.680% and 2.564%), bridges at most 1.409%; signoff
        ir fails on VDD at 4.027% at a clock buffer of the top in the middle
-       channel
+       channel. Run signoff-fabric-2 (fabric-route-4, the channel's first
+       rail given its via stacks): every tile within 3% (worst u_tile0, VDD
+       2.780%, end tiles 3 and 7 at 2.684% and 2.568%), bridges at most
+       1.415%; signoff ir reads VDD 1.809% at u_tile0 against 1.76%
    * - R10
      - With the M6 bands at the outer sixths of the tile, the port buffers
        along the north and south edges lie under no M6, and their current

@@ -191,6 +191,26 @@ macros. A dash means the stage does not give the figure.
      - 0
      - 530 (router, pass 2)
      - not recorded
+   * - tile-route-8
+     - 6997b64
+     - tile
+     - final stage, four passes of detailed routing
+     - \-0.025 (signoff)
+     - \-0.880 (signoff)
+     - met (global route)
+     - 0
+     - 118 (router, pass 3)
+     - not recorded
+   * - fabric-route-4
+     - 1222124
+     - fabric
+     - GDS, four passes of detailed routing
+     - met (signoff)
+     - 0
+     - -0.010 (signoff, FF)
+     - 0
+     - 7 (router, pass 3)
+     - not recorded
 
 Records
 =======
@@ -206,3 +226,5 @@ Records
 - `First full sign-off run of the tile <signoff_tile_1.rst>`_
 - `Tile routing: scan order by clock leaf, supply via stacks <tile_route_6.rst>`_
 - `Fabric routing on the routed tile's views <fabric_route_3.rst>`_
+- `Tile routing: margins and a fourth pass <tile_route_8.rst>`_
+- `Fabric: supply vias in the channels, and margins <fabric_route_4.rst>`_

@@ -7,19 +7,19 @@ fabric,bench_stream_latency_cycles,6
 fabric,bench_virus_busy_pct,100
 fabric,bench_virus_end_ns,2880.8
 fabric,bench_virus_start_ns,524.799
-fabric,cell_area_um2,5615.52
+fabric,cell_area_um2,5881.85
 fabric,core_area_um2,88507.5
 fabric,die_area_um2,90000
 fabric,excepted_endpoints,21212
 fabric,exceptions,17
-fabric,hold_slack_ns,-0.0045
+fabric,hold_slack_ns,-0.010367
 fabric,max_delays_ns,1
 fabric,period_ns,1.176
-fabric,power_mw,90.9596
-fabric,setup_slack_ns,0.006573
+fabric,power_mw,91.3152
+fabric,setup_slack_ns,0.004566
 fabric,synth_cells,23627
 fabric,timed_endpoints,51858
-fabric,wire_length_um,222309
+fabric,wire_length_um,225106
 tile,bench_hop_latency_cycles,2
 tile,bench_router_gbps,204
 tile,cell_area_um2,3964.42

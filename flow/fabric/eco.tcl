@@ -60,7 +60,7 @@ repair_timing_helper
 # Hold misses that repair_timing leaves (RSZ-0064) get a delay cell right
 # before the load pin. A pin with less than 40 ps of setup slack is left
 # alone and reported.
-set delay_cell [get_lib_cells HB1xp67_ASAP7_75t_L]
+set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
 set added 0
 for {set round 0} {$round < 3} {incr round} {
   set misses {}

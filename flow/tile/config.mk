@@ -68,11 +68,6 @@ export TILE_SCAN_CHAINS = 4
 # Timing repair waits for the SDC to be read against the tree in post_cts.tcl.
 # SDC_FILE is unset in that stage, so the path goes under a name of its own.
 export SKIP_CTS_REPAIR_TIMING = 1
-
-# Leaf clusters at most 20 um across: with the builder's 50 um, a clock gate's
-# 14 registers spread over 20 x 27 um got one leaf, and its clock pins reached
-# 66 ps of slew at TT.
-export CTS_CLUSTER_DIAMETER = 20
 export TILE_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
 

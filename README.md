@@ -11,13 +11,16 @@ packet to the outputs that its group table names.
 
 ![Routed router tile after the first pass of detailed routing (run tile-route-5)](runs/tile_route.png)
 
-![Routed fabric after three passes of detailed routing (run fabric-route-3)](runs/fabric_route.png)
+![Routed fabric after four passes of detailed routing (run fabric-route-4)](runs/fabric_route.png)
 
 The design is not signed off. Both levels have been routed and streamed to
-GDS and have had a full sign-off run, but the detailed routing of neither
-level converges, so routing, DRC and LVS fail at both. The RTL is frozen at
-commit ed85924. Figures below come from the commits named with them; the tile
-sign-off figures are from commit 5bfe23b, the fabric's from its layout at commit b320ec9, judged with the
+GDS and have had full sign-off runs. Detailed routing converges once it is
+given a fourth pass: the fabric (fabric-route-4) ends with 7 router
+violations and the tile (tile-route-8, not yet the tile of record) with 118,
+but neither is clean, and the fabric misses hold by 10.4 ps at FF. The RTL
+is frozen at commit ed85924. Figures below come from the runs and commits
+named with them; the tile of record's sign-off figures are from commit
+5bfe23b, the fabric's from its layout at commit 1222124, judged with the
 configuration and scripts as committed with this README.
 
 ## Targets and results
@@ -33,19 +36,20 @@ configuration and scripts as committed with this README.
 | Tile placed setup slack at SS, 1.176 ns | WNS at least -0.059 ns | +0.039 ns (ideal clock) | tile-place-depth25, ed85924 |
 | Fabric outline | multiple of 50 um, bumps centered | 450 x 200 um, 25.0 um bump margins | fabric-place-450, ed85924 |
 | Channels between tiles | at most 12 um | 9.966 to 10.014 um | fabric-place-450, ed85924 |
-| Fabric top's own cells | 22,000 planned ceiling | 23,627 at synthesis (signoff's count, tiles left out) | signoff-fabric-1, b320ec9 |
+| Fabric top's own cells | 22,000 planned ceiling | 23,627 at synthesis (signoff's count, tiles left out) | signoff-fabric-2, 1222124 |
 | Tile clock skew | 80 ps | 38.7 ps at SS, 36.4 ps at FF (routed, own script); signoff 34.9 ps | tile-route-5, 5bfe23b |
 | SLVT share of tile cells | at most 35% | 0.5% (140 of 28,338, routed netlist) | tile-route-5, 5bfe23b |
 | Tile setup and hold, extracted | not negative | setup -18.2 ps at SS (13 endpoints), hold +5.0 ps at FF; estimates on an unfinished routing | signoff-tile-2, 5bfe23b |
 | Tile static IR drop, own grid | 0.64% at virus power (0.8% at 1.25 times) | VDD 0.414%, VSS 0.440% at 9.42 mW | signoff-tile-2, 5bfe23b |
 | Tile routing, DRC, LVS | clean | 8,051 router markers, 368 DRC markers, 480 shorts (first routing pass only) | signoff-tile-2, 5bfe23b |
+| Tile routing, DRC, LVS, four passes (candidate) | clean | 118 router violations; signoff: 88 routing markers, 15 DRC markers, 11 shorts; setup -24.6 ps at SS (76 endpoints), slew passes | tile-route-8, 6997b64 |
 | Tile hold buffers | (none set) | 453 with the scan order by clock leaf, against about 2,650 | tile-route-6, a9583f8 |
-| Fabric setup and hold, extracted, tiles as Liberty views | not negative | setup +6.6 ps at SS; hold -4.5 ps at FF on 2 endpoints | signoff-fabric-1, b320ec9 |
-| Fabric flat timing (sta, every tile by its own netlist and SPEF) | not negative | setup -3.3 ps at SS in func (tile 0's local outputs into local stage 0); hold -4.5 ps at FF in func and shift (scan input of clk_rst_n_root_q); SS shift passes | flat-timing, b320ec9 |
-| Fabric clock skew, flat | 100 ps | clk 93.3 ps, link_clk 51.8 ps at SS in func (own script) | flat-timing, b320ec9 |
-| Static IR drop at 1.25 times virus power, each placed tile | 3% a rail | VDD 2.778% at worst (u_tile0), VSS 2.501% (u_tile3) (own script) | ir-tiles, b320ec9 |
-| Static IR drop of the top's own cells | 1.76% (signoff's bar for the top) | VDD 4.027% at a clock delay buffer in the middle channel, VSS within | signoff-fabric-1, b320ec9 |
-| Fabric routing, DRC, LVS | clean | 530 router violations after three passes; signoff: 347 DRC markers outside the stock rules in 180 of 900 windows, 3 LVS shorts | fabric-route-3, signoff-fabric-1, b320ec9 |
+| Fabric setup and hold, extracted, tiles as Liberty views | not negative | setup met at SS; hold -10.4 ps at FF on 7 link inputs into the west bridge | signoff-fabric-2, 1222124 |
+| Fabric flat timing (sta, every tile by its own netlist and SPEF) | not negative | setup +4.6 ps at SS in func, SS shift passes; hold -10.4 ps at FF in func and shift (the same link inputs) | flat-timing, 1222124 |
+| Fabric clock skew, flat | 100 ps | clk 93.1 ps, link_clk 64.8 ps at SS; 65.4 ps and 55.6 ps at FF (own script) | flat-timing, 1222124 |
+| Static IR drop at 1.25 times virus power, each placed tile | 3% a rail | VDD 2.780% at worst (u_tile0), VSS 2.508% (u_tile3), bridges at most 1.415% (own script) | ir-tiles, 1222124 |
+| Static IR drop of the top's own cells | 1.76% (signoff's bar for the top) | VDD 1.809% at u_tile0 (4.027% in the middle channel before the via fix), VSS within | signoff-fabric-2, 1222124 |
+| Fabric routing, DRC, LVS | clean | 7 router violations after four passes; signoff: 4 routing markers, 305 DRC markers outside the stock rules (all inside the tiles, from tile-route-5), 1 LVS short | fabric-route-4, signoff-fabric-2, 1222124 |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -81,43 +85,45 @@ Closed:
 - Scan chains are reordered by clock leaf after the tree, at both levels,
   which cut the tile's hold buffers from about 2,650 to 453
   ([runs/tile_route_6.rst](runs/tile_route_6.rst)).
-- The fabric routed to GDS (fabric-route-3: three passes of detailed
-  routing, 530 violations left) and a full sign-off run of the fabric
-  recorded in [runs/signoff_fabric_1.rst](runs/signoff_fabric_1.rst). Its
-  bench, gatesim, mutants (two survivors, listed in the record),
-  coverage, equivalence, crossings, power, constraints and clock checks pass, and setup passes (+6.6 ps at SS through
-  the tile's views). The fabric's setup at global route, 48.6 ps short in
-  fabric-route-1, is met by placement and synthesis settings alone
-  ([runs/fabric_route_3.rst](runs/fabric_route_3.rst)).
+- The fabric routed to GDS on the routed tile's views (fabric-route-4: four
+  passes of detailed routing, 7 violations left) and full sign-off runs of
+  the fabric recorded in [runs/signoff_fabric_1.rst](runs/signoff_fabric_1.rst)
+  and [runs/fabric_route_4.rst](runs/fabric_route_4.rst). Bench, gatesim,
+  mutants, coverage, equivalence, crossings, power, constraints, clocks and
+  electrical pass, and setup passes through the tile's views. The 4.03% drop
+  in the middle channel of fabric-route-3 was a rail without via stacks and
+  is gone; slew and the flat setup miss passed after the repair margins were
+  raised.
 - Our own checks on the routed fabric: per-tile IR (`make ir-tiles`, every
-  tile within 3%, the worst at 2.778%) and flat timing (`make flat-timing`,
-  four sessions, results below).
+  tile within 3%, the worst at 2.780%) and flat timing (`make flat-timing`,
+  four sessions, results above).
+- Views of both levels (`make fabric-views`, `make handoff`), written once on
+  fabric-route-3 and tile-route-5, each corner's Liberty from its own session.
 
 Open:
 
-- Detailed routing does not converge at either level. In the tile every
-  first pass leaves about 11,700 violations, mostly M2 end-of-line keep-outs
-  at pin access spread over the whole tile, and passes take 35 to 47 minutes;
-  neither the scan order by clock leaf nor single-cut supply stacks changed
-  that ([runs/tile_route_6.rst](runs/tile_route_6.rst)). The routed tile of
-  record is still the first pass of tile-route-5, and its routing, DRC, LVS,
-  setup (-18.2 ps), clock slew and slew misses stand in `signoff/pending`.
-- The fabric's routing, DRC and LVS fail on its unfinished routing, its hold
-  misses by 4.5 ps on two scan inputs at FF, three input buffers exceed the
-  slew limit, and its own cells' VDD drop reaches 4.027% at a clock buffer in
-  the middle channel against signoff's 1.76% for the top. No ECO stage has
-  run on the routed fabric yet. Each miss stands in `signoff/pending`
-  ([runs/signoff_fabric_1.rst](runs/signoff_fabric_1.rst)).
-- Flat timing misses setup by 3.3 ps at SS in func on tile 0's local outputs
-  into local stage 0, where the tile's Liberty views read +6.6 ps, and hold by
-  4.5 ps at FF in both modes on the scan input of `clk_rst_n_root_q`
-  ([runs/signoff_fabric_1.rst](runs/signoff_fabric_1.rst)).
-- `make fabric-views` and `make handoff` ran once, on fabric-route-3 and
-  tile-route-5; the views are not signed off with them. `make signoff` has
-  not yet run from a clean checkout in one go, although each of its steps has
-  run on its own.
-- A new full mutant draw of the fabric has not run since the round-robin case
-  was added.
+- Neither level is clean after routing. Both converge only in the router's
+  fourth pass, which the earlier runs never reached. tile-route-8 ends with
+  118 router violations, 11 LVS shorts and setup 24.6 ps short at SS on input
+  ports ([runs/tile_route_8.rst](runs/tile_route_8.rst)), and needs more passes
+  and its views before it replaces tile-route-5 as the tile of record. The
+  tile of record's routing, DRC, LVS, setup, clock slew and slew misses stand
+  in `signoff/pending`.
+- fabric-route-4 misses hold by 10.4 ps at FF on 7 link inputs into the west
+  bridge, because link_clk reaches the west bridge 74 ps after the east one
+  at FF although both are balanced at SS. Its VDD drop at u_tile0 is 1.809%
+  against signoff's 1.76% for the top, and routing (4 markers), DRC and LVS
+  (1 short) follow from the router's last 7 violations. Each stands in
+  `signoff/pending` ([runs/fabric_route_4.rst](runs/fabric_route_4.rst)).
+- The ECO stage (`make fabric-eco`, `make tile-eco`) has not produced a
+  database: on a copy of fabric-route-4 the router took up every net again
+  beside the existing wires (189,608 violations at 20% of its first pass) and
+  was stopped.
+- The clock pin slew of the tile (66.8 ps at TT against 60 ps on 7 pins in
+  tile-route-8) is not fixed; a smaller leaf diameter did not split the gated
+  leaf it was meant for.
+- `make signoff` has not yet run from a clean checkout in one go, although
+  each of its steps has run on its own.
 - The fabric's own logic is 23,627 cells, over the planned ceiling of 22,000
   (the sign-off size bar of 1.5 times the plan, 33,000, holds).
 - Weakness: a mutant that flips the RTL's scan_out tie would go unnoticed,
