@@ -205,7 +205,7 @@ macros. A dash means the stage does not give the figure.
      - 1222124
      - fabric
      - GDS, four passes of detailed routing
-     - met (signoff)
+     - \+0.005 (signoff)
      - 0
      - -0.010 (signoff, FF)
      - 0
