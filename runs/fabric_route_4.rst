@@ -171,5 +171,10 @@ that 1,445 nets were taken up, and the router then received guides for all
 
    Completing 20% with 189608 violations.
 
-It was stopped there. The stage needs the guides of untouched nets removed
-before detailed routing, and it has not yet produced a database.
+It was stopped there. A probe on the routed database of tile-route-8 then
+took up the wires of 53 nets and removed the guides of every other net (522
+guides left). The router's first pass still needed 4 minutes for the first
+10% of the tile, as a full pass does, so its time here goes to each region it
+visits and not to the nets it routes. Removing the untouched nets' guides
+should stop the double routing, but an ECO will still cost about one full
+pass. The stage has not yet produced a database.
