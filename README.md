@@ -147,10 +147,9 @@ at both levels, the formal check of the owed-credit mutant
 (`make formal-mutants`), the four-state simulation, the tile flow through placement
 with its floorplan, scan and supply check and the scan shift simulation, and
 `signoff run --early` on the placed tile and the synthesized fabric. On a
-clean checkout with an empty HOME it passed in 20.7 minutes at commit
-7210046 (the commits after it change only documents), and in 22.8 minutes
-at 15be407 beside the fabric's sign-off run, with the flow and the mutant
-draws side by side.
+clean checkout with an empty HOME it passed in 19.4 minutes at commit
+f104d1d (the commits after it change only documents), and in 21.0 minutes at
+4545d2f beside the fabric's sign-off run.
 
 Other targets:
 
