@@ -160,8 +160,9 @@ Other targets:
 | `make tile-place`, `make fabric-place` | runs a level's flow through placement |
 | `make tile-check`, `make fabric-check` | holds a placed level to its floorplan and scan targets |
 | `make xcheck`, `make scan-tile`, `make scan-fabric` | four-state simulation and scan shift simulation |
-| `make tile-cts`, `make tile-grt`, `make tile-route`, `make tile-final`, `make tile-views` | the tile's later stages and its views for the fabric |
-| `make fabric-cts`, `make fabric-grt`, `make fabric-route`, `make fabric-final`, `make fabric-views`, `make fabric-pictures` | the fabric's later stages, its views and its layout picture |
+| `make formal-mutants` | formal proof that the owed-credit mutant is equivalent, with its control |
+| `make tile-cts`, `make tile-grt`, `make tile-route`, `make tile-eco`, `make tile-final`, `make tile-views` | the tile's later stages and its views for the fabric |
+| `make fabric-cts`, `make fabric-grt`, `make fabric-route`, `make fabric-eco`, `make fabric-final`, `make fabric-views`, `make fabric-pictures` | the fabric's later stages, its views and its layout picture |
 | `make tile-clock-check`, `make slvt-share`, `make flat-timing`, `make ir-tiles` | skew, SLVT share, flat timing and per-tile IR against the specification |
 | `make signoff` | both levels to GDS, the sign-off command on each and our own checks (hours, outside CI) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff` |
