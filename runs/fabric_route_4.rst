@@ -171,7 +171,9 @@ that 1,445 nets were taken up, and the router then received guides for all
 
    Completing 20% with 189608 violations.
 
-It was stopped there. A probe on the routed database of tile-route-8 then
+The run was stopped there. Its router process outlived the stopped make
+and was found and killed an hour later, having logged nothing further; it
+worked only on the copy. A probe on the routed database of tile-route-8 then
 took up the wires of 53 nets and removed the guides of every other net (522
 guides left). The router's first pass still needed 4 minutes for the first
 10% of the tile, as a full pass does, so its time here goes to each region it
