@@ -723,11 +723,11 @@ Setup and hold are checked at SS (0.63 V, 100 C) and hold also at FF.
      - Budget
      - Left for the logic
    * - tile output (from a flop)
-     - at the pin by 30% = 352.8 ps, set_output_delay 823.2 ps
+     - at the pin by 27% = 317.5 ps, set_output_delay 858.5 ps
      - clock latency, clock to Q and the drive to the pin
    * - tile input
-     - arrives at 35% = 411.6 ps, set_input_delay 411.6 ps
-     - 1,176 - 411.6 - 35 = 729.4 ps to the capturing flop
+     - arrives at 32% = 376.3 ps, set_input_delay 376.3 ps
+     - 1,176 - 376.3 - 35 = 764.7 ps to the capturing flop
    * - channel between tiles
      - 5% = 58.8 ps
      - channel wire and clock offset between the two tiles
@@ -743,6 +743,19 @@ Setup and hold are checked at SS (0.63 V, 100 C) and hold also at FF.
    * - every port in ``shift``
      - 40% of 10 ns = 4 ns
      -
+
+The tile split was first 30% for an output and 35% for an input. It was
+derived again from the routed tile of tile-route-8 at SS: its worst output
+(``east_ready`` to ``south_ready``) reached its pin 250.2 ps after the clock
+at the port budgets' reference register, 67.5 ps inside the 30% budget,
+while input paths through the group table lookup (worst ``east_in_flit[42]``
+into the entry registers' next-ID bits) missed by 24.6 ps. The outputs give
+3% of the period (35.3 ps) to the inputs: an output at its pin by 27%
+(317.5 ps, which that output meets by 32.2 ps), 5% for the channel, and an
+input at 32% (376.3 ps). An input still arrives when the neighbour's output
+reaches its pin plus the channel (27% + 5% = 32%), and flat timing of the
+fabric, which times each tile-to-tile path whole, stays the check of the
+split.
 
 The 58.8 ps between tiles must hold the clock offset between two neighboring
 tiles as well as the wire. The fabric skew target of 100 ps does not ensure

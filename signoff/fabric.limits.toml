@@ -85,3 +85,9 @@ corner = "SS"
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
+
+# Outline at RTL freeze: 450 x 200 um, a whole number of 50 um bump pitches
+# with the bumps centred
+[[goal]]
+figure = "die_area_um2"
+max = 90000.0

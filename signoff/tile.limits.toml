@@ -43,3 +43,9 @@ min = 204.0
 [[goal]]
 figure = "bench_hop_latency_cycles"
 max = 5
+
+# Outline at RTL freeze: 54% starting utilization of the frozen netlist,
+# 83.106 x 83.160 um
+[[goal]]
+figure = "die_area_um2"
+max = 6912.0

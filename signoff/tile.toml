@@ -21,13 +21,14 @@ name = "shift"
 sdc = ["flow/constraints/tile.sdc"]
 
 # Scan chains are stitched after placement and the RTL ties scan_out low
-# Tile port budgets from the plan: an input arrives at 35% of the period and an
-# output must reach its pin by 30%, leaving 5% for the channel between tiles
+# Tile port budgets from the specification's Timing budgets: an input arrives
+# at 32% of the period and an output must reach its pin by 27%, leaving 5% for
+# the channel between tiles
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_pct = [0.0, 35.0]
-output_pct = [0.0, 70.0]
+input_pct = [0.0, 32.0]
+output_pct = [0.0, 73.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3.0
 against = "mean"

@@ -19,9 +19,11 @@ if {[info exists ::TILE_PORT_DRIVERS]} {
 
 switch -- $mode {
   func {
+    # The specification's Timing budgets: an output at its pin by 27% of
+    # the period, 5% for the channel, an input arrives at 32%
     set period 1176.0
-    set input_share 0.35
-    set output_share 0.70
+    set input_share 0.32
+    set output_share 0.73
   }
   shift {
     set period 10000.0
