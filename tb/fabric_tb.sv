@@ -279,12 +279,24 @@ module fabric_tb;
 
   // Measurement windows
   bit     window_on = 1'b0;
-  longint window_weighted = 0;
   longint window_deliveries [PORTS];
   int     probe_seq = -1;
   longint probe_sent_cycle = 0;
   longint probe_latency = -1;
   logic   probe_vc = 1'b0;
+
+  // Virus window: the flit on each connected tile output in each cycle, found from the ports. An output is
+  // numbered 4 x tile + side (north, east, west, local), and a flit key is source x SEQS + sequence. The
+  // FIFO order of each link port is sized to a power of two, as send_queue is.
+  localparam int OUTPUTS = 32;
+  localparam int VIRUS_WINDOW = 2000;
+  bit          virus_watch = 1'b0;
+  longint      virus_first = 0;
+  int          output_flit [OUTPUTS][VIRUS_WINDOW];
+  int          fifo_read [int];
+  int          fifo_order [16][$];
+  longint      clk_rises = 0;
+  longint      clk_before_link [4];
 
   // Helpers
 
@@ -371,6 +383,88 @@ module fabric_tb;
     return !rst_n || (p >= LOCALS && !link_rst_n);
   endfunction
 
+  // Virus trace
+
+  function automatic string output_name(int out);
+    case (out % 4)
+      0: return $sformatf("tile%0d north", out / 4);
+      1: return $sformatf("tile%0d east", out / 4);
+      2: return $sformatf("tile%0d west", out / 4);
+      default: return $sformatf("tile%0d local", out / 4);
+    endcase
+  endfunction
+
+  // Latest clk cycle whose FIFO count a link port can show in this link cycle. The count passes two
+  // synchronizer flops and then loads a register, so this is the last clk edge before the link edge two
+  // cycles back.
+  function automatic longint synced_clk_cycle();
+    return clk_before_link[int'((link_cycles + 2) % 4)];
+  endfunction
+
+  // Side by which a flow leaves a tile: along its row, to the other row in its own column, or at its exit
+  function automatic int leaving_side(int tile, int last, int exit_port);
+    if (tile == last)
+      return (exit_port < LOCALS) ? 3 : (exit_port % 2 == 0) ? 2 : 1;
+    if (tile / 4 == last / 4)
+      return (last > tile) ? 1 : 2;
+    return (tile % 4 == last % 4) ? 0 : -1;
+  endfunction
+
+  // Tile output at one hop of the way from a source port to an exit, -1 past the exit, -2 for a way that
+  // turns
+  function automatic int path_output(int source, int exit_port, int hop);
+    int tile;
+    int last;
+    int side;
+    tile = port_tile(source);
+    last = port_tile(exit_port);
+    for (int i = 0; i < hop; i++) begin
+      side = leaving_side(tile, last, exit_port);
+      if (side < 0)
+        return -2;
+      if (tile == last)
+        return -1;
+      tile = (side == 0) ? tile ^ 4 : (side == 1) ? tile + 1 : tile - 1;
+    end
+    side = leaving_side(tile, last, exit_port);
+    return (side < 0) ? -2 : 4 * tile + side;
+  endfunction
+
+  task automatic mark_output(int out, longint cycle, int key);
+    longint slot;
+    slot = cycle - virus_first;
+    if (slot < 0 || slot >= VIRUS_WINDOW)
+      return;
+    if (output_flit[out][slot] != 0 && output_flit[out][slot] != key + 1)
+      fail($sformatf("virus: %s carried two flits in cycle %0d", output_name(out), cycle));
+    output_flit[out][slot] = key + 1;
+  endtask
+
+  // A delivered flit marks every output on its way, two cycles apart, but only if it never waited. It
+  // reaches its first output three cycles after a cluster sends it, or two cycles after its bridge reads it
+  // from the inbound FIFO, which the credit returned for it at the link port dates. Its last output is
+  // dated from the exit in the same way, and the two must agree.
+  task automatic trace_flit(int source, int seq, int exit_port, int hops);
+    int key;
+    longint first;
+    longint last;
+    key = source * SEQS + seq;
+    if (source < LOCALS)
+      first = longint'(send_cycle[source][seq]) + 3;
+    else if (fifo_read.exists(key))
+      first = longint'(fifo_read[key]) + 2;
+    else
+      fail($sformatf("virus: no FIFO read seen for flit %0d from %s", seq, port_name(source)));
+    last = (exit_port < LOCALS) ? clk_cycles - 1 : synced_clk_cycle() - 1;
+    if (last != first + 2 * (hops - 1))
+      fail($sformatf("virus: flit %0d from %s left its last tile for %s in cycle %0d, %0d expected without a wait",
+                     seq, port_name(source), port_name(exit_port), last, first + 2 * (hops - 1)));
+    if (path_output(source, exit_port, hops - 1) < 0 || path_output(source, exit_port, hops) != -1)
+      fail($sformatf("virus: no traced way of %0d tiles from %s to %s", hops, port_name(source), port_name(exit_port)));
+    for (int hop = 0; hop < hops; hop++)
+      mark_output(path_output(source, exit_port, hop), first + 2 * hop, key);
+  endtask
+
   // Deliveries
 
   task automatic deliver(int exit_port, logic vc, logic [47:0] flit);
@@ -451,8 +545,8 @@ module fabric_tb;
         && clk_cycles - longint'(send_cycle[source][seq]) < longint'(escape_floor))
       fail($sformatf("flit %012h from %s reached %s on the escape VC after %0d cycles, before any head can be eligible",
                      flit, port_name(source), port_name(exit_port), clk_cycles - longint'(send_cycle[source][seq])));
-    if (window_on)
-      window_weighted += longint'(field[11:8]);
+    if (virus_watch)
+      trace_flit(source, seq, exit_port, int'(field[11:8]));
     if (source == 0 && seq == probe_seq && probe_latency < 0) begin
       probe_latency = clk_cycles - probe_sent_cycle;
       probe_vc = vc;
@@ -673,6 +767,8 @@ module fabric_tb;
             probe_sent_cycle = clk_cycles;
           send_cycle[source][seq] = int'(clk_cycles);
         end
+        if (virus_watch && p >= LOCALS && !entry.vc)
+          fifo_order[p].push_back(entry.has_tag ? source * SEQS + seq : -1);
         if (first_access[p] == 3) begin
           first_access[p] = 0;
           $display("INFO first access at %s %0d cycles after its link came up (first credit after %0d)",
@@ -694,6 +790,13 @@ module fabric_tb;
         tx_credit[p][v] += int'(s_credit[v]);
       if (tx_credit[p][v] > 15)
         fail($sformatf("%s granted more than 15 credits on VC %0d", port_name(p), v));
+      if (virus_watch && p >= LOCALS && v == 0 && up && s_credit[v]) begin
+        if (fifo_order[p].size() == 0)
+          fail($sformatf("virus: %s returned a normal credit with no flit in its FIFO", port_name(p)));
+        if (fifo_order[p][0] >= 0)
+          fifo_read[fifo_order[p][0]] = int'(synced_clk_cycle());
+        void'(fifo_order[p].pop_front());
+      end
       if (credit_grant[p][v] >= 0 && tx_credit[p][v] > credit_grant[p][v])
         fail($sformatf("%s holds %0d credits on VC %0d, its grant is %0d (credits not conserved)", port_name(p),
                        tx_credit[p][v], v, credit_grant[p][v]));
@@ -715,6 +818,7 @@ module fabric_tb;
     longint clk_half_ps;
     longint link_half_ps;
     longint next_ps;
+    bit clk_rose;
     real period;
 
     if ($value$plusargs("period_ns=%f", period))
@@ -728,9 +832,13 @@ module fabric_tb;
       next_ps = (next_clk_ps < next_link_ps) ? next_clk_ps : next_link_ps;
       #((next_ps - now_ps) / 1000.0);
       now_ps = next_ps;
+      clk_rose = 1'b0;
       if (next_clk_ps == now_ps) begin
         clk = !clk;
         next_clk_ps += clk_half_ps;
+        clk_rose = clk;
+        if (clk)
+          clk_rises++;
         if (!clk) begin
           clk_cycles++;
           for (int p = 0; p < LOCALS; p++)
@@ -740,6 +848,9 @@ module fabric_tb;
       if (next_link_ps == now_ps) begin
         link_clk = !link_clk;
         next_link_ps += link_half_ps;
+        // a link flop does not yet see a clk edge of the same instant
+        if (link_clk)
+          clk_before_link[int'((link_cycles + 1) % 4)] = clk_rises - longint'(clk_rose);
         if (!link_clk) begin
           link_cycles++;
           for (int p = LOCALS; p < PORTS; p++)
@@ -1181,38 +1292,62 @@ module fabric_tb;
   // Test bodies
 
   task automatic test_virus();
-    real rate [PORTS];
     real start_ns;
     real end_ns;
     real busy;
-    longint window;
+    int idle;
+    int first_out;
+    longint first_cycle;
 
     configure_base("fabric_base_route.hex", 1'b1);
     base_flows(100, 0);
     latency_check = 1'b1;
+    for (int p = LOCALS; p < PORTS; p++)
+      fifo_order[p].delete();
+    fifo_read.delete();
+    virus_first = 64'h7FFF_FFFF_FFFF_FFFF;
+    virus_watch = 1'b1;
     for (int p = 0; p < PORTS; p++)
       gen_on[p] = 1'b1;
     cycles(300);
-    window = 2000;
+
+    // window: the cycles whose output edges fall after start_ns, up to end_ns
     start_ns = $realtime;
-    window_weighted = 0;
-    measure(int'(window), rate);
+    for (int out = 0; out < OUTPUTS; out++)
+      for (int slot = 0; slot < VIRUS_WINDOW; slot++)
+        output_flit[out][slot] = 0;
+    virus_first = clk_cycles + 2;
+    cycles(VIRUS_WINDOW);
     end_ns = $realtime;
-    busy = 100.0 * real'(window_weighted) / (32.0 * real'(window));
+
     generators_off();
     wait_quiet(60, 4000);
+    virus_watch = 1'b0;
     check_credits_at_rest();
     check_tagged_done();
-    for (int p = 0; p < PORTS; p++) begin
-      $display("INFO virus %s %0.3f flits per cycle", port_name(p), rate[p]);
-      if (rate[p] < 0.97)
-        fail($sformatf("virus: %s delivers %0.3f flits per cycle", port_name(p), rate[p]));
-    end
+
+    // idle output-cycles
+    idle = 0;
+    first_out = -1;
+    first_cycle = -1;
+    for (int slot = 0; slot < VIRUS_WINDOW; slot++)
+      for (int out = 0; out < OUTPUTS; out++)
+        if (output_flit[out][slot] == 0) begin
+          if (idle == 0) begin
+            first_out = out;
+            first_cycle = virus_first + slot;
+          end
+          idle++;
+        end
+    busy = 100.0 * real'(OUTPUTS * VIRUS_WINDOW - idle) / real'(OUTPUTS * VIRUS_WINDOW);
+    $display("INFO virus idle output-cycles %0d of %0d (%0d outputs, cycles %0d to %0d)", idle,
+             OUTPUTS * VIRUS_WINDOW, OUTPUTS, virus_first, virus_first + VIRUS_WINDOW - 1);
     $display("FIGURE virus_busy_pct %0.1f", busy);
     $display("FIGURE virus_start_ns %0.3f", start_ns);
     $display("FIGURE virus_end_ns %0.3f", end_ns);
-    if (busy < 97.0)
-      fail($sformatf("virus keeps only %0.1f%% of the outputs busy", busy));
+    if (idle > 0)
+      fail($sformatf("virus: %s idle in cycle %0d, %0d idle output-cycles in the window", output_name(first_out),
+                     first_cycle, idle));
   endtask
 
   task automatic test_stream();
@@ -1844,6 +1979,12 @@ module fabric_tb;
     random_state = 32'h9E37_79B9 ^ seed;
 
     // every model variable is set here: gate-level runs start the bench from random values
+    virus_watch = 1'b0;
+    virus_first = 0;
+    clk_rises = 0;
+    fifo_read.delete();
+    for (int i = 0; i < 4; i++)
+      clk_before_link[i] = 0;
     for (int p = 0; p < PORTS; p++) begin
       send_queue[p].delete();
       since_send[p] = 0;
@@ -1880,6 +2021,7 @@ module fabric_tb;
       dead_exit[p] = 1'b0;
       expect_exit_left[p] = 0;
       window_deliveries[p] = 0;
+      fifo_order[p].delete();
       for (int q = 0; q < SEQS; q++) begin
         seen[p][q] = '0;
         record[p][q] = '0;

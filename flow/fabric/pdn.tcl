@@ -45,18 +45,19 @@ foreach band [concat [fabric::bands] [list [list $core_top $core_top]]] {
 # straps, along which the current ran between M7 crossings 10.3 um apart). So
 # the drop is spread over every level, and every level above M6 is
 # strengthened: twice the M7 straps (M7 carried 20 um of signal wire in
-# fabric-route-4), and M8 and M9 at 2.4 um instead of 1.6.
+# fabric-route-4), M8 at 2.0 um on a 7.2 um pitch instead of 1.6 on 10.8, and
+# M9 at 2.0 um instead of 1.6 (2.0 is the widest the technology allows).
 lassign [fabric::tile_box [lindex [fabric::tiles] 0]] first_x
 lassign [fabric::tile_box [lindex [fabric::tiles] 1]] second_x
 set m7_pitch [expr {round(($second_x - $first_x) / 18 / 0.004) * 0.004}]
 set m7_offset [expr {fmod($first_x + 1.0 - $core_x, $m7_pitch)}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] \
   -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid top -layer M8 -width 2.4 -spacing 3.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 2.0
 
 # A VDD and a VSS M9 strap run under every bump column, their centre lines
 # 3 um either side of the bumps', so both lie under the pad.
-set m9_width 2.4
+set m9_width 2.0
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {6.0 - $m9_width}] \
   -pitch $fabric::bump_pitch -offset [expr {$fabric::bump_margin - 3.0 - $core_x}] -starts_with POWER
 

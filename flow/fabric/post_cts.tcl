@@ -47,7 +47,7 @@ set branches [dict create tiles [list clk \
   [list [[$block findInst clk_htree_west] findITerm A] [[$block findInst clk_htree_east] findITerm A]] \
   [fabric_clock::tile_pins] $tile_middle]]
 foreach inst [$block getInsts] {
-  if {![regexp {^(clk|link_clk)_tap_(\w+)$} [$inst getName] -> clock region]} continue
+  if {![regexp {^(clk|link_clk)_tap_(west|east|south|north)$} [$inst getName] -> clock region]} continue
   dict set branches ${clock}_$region [list $clock [list [$inst findITerm A]] \
     [registers_below [[$inst findITerm Y] getNet]] 0.0]
 }

@@ -47,6 +47,10 @@ proc clock_sinks::buffers {net} {
   return $found
 }
 
+proc clock_sinks::mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
 proc clock_sinks::centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -109,4 +113,73 @@ proc clock_sinks_to_leaves {} {
   }
   puts "clock_sinks: $moved clock pins moved onto leaves, $buffered given a buffer of their own"
   return [expr {$moved + $buffered}]
+}
+
+# Wide leaves split in two
+#
+# A leaf of a clock gate can spread its registers over much of the block: in
+# tile-route-8 one group table entry's gate had a leaf of 14 registers over
+# 20 x 27 um, whose far pins saw 66.6 ps of slew at TT against 60. Each leaf
+# whose registers span more than max_span um (half perimeter) is cut at the
+# median of its longer side. A second buffer of the leaf driver's master,
+# driven from the same net as the driver, takes the far half, and each buffer
+# moves to the centre of its half, so the tree keeps its depth.
+proc split_wide_leaves {max_span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![clock_sinks::is_tree_buffer $driver]} continue
+    if {[llength [clock_sinks::buffers $net]]} continue
+    set sinks [clock_sinks::sinks $net]
+    if {[llength $sinks] < 4} continue
+
+    # span of the registers
+    set points {}
+    foreach iterm $sinks {
+      lappend points [list {*}[clock_sinks::centre [$iterm getInst]] $iterm]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $max_span * $dbu} continue
+
+    # halves along the longer side
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    set near [lrange $sorted 0 [expr {$half - 1}]]
+    set far [lrange $sorted $half end]
+
+    set input_net [[$driver findITerm A] getNet]
+    set master [$driver getMaster]
+    set name [$driver getName]_split
+    set buffer [odb::dbInst_create $block $master $name]
+    set far_net [odb::dbNet_create $block ${name}_net]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $far_net
+    foreach point $far {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    foreach group [list $near $far] inst [list $driver $buffer] {
+      set x [expr {round([clock_sinks::mean [lmap point $group {lindex $point 0}]]) - [$master getWidth] / 2}]
+      set y [expr {round([clock_sinks::mean [lmap point $group {lindex $point 1}]])}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    incr split
+    puts [format "clock_sinks: %s split, %d registers over %.1f x %.1f um, %d moved to %s" [$net getName] \
+      [llength $sinks] [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] [llength $far] $name]
+  }
+  puts "clock_sinks: $split wide leaves split"
+  return $split
 }

@@ -31,10 +31,13 @@ foreach bterm [$block getBTerms] {
   puts "post_cts: scan_in\[$chain\] buffered by [$buffer getName]"
 }
 
-# Registers that the tree builder left on upper-level nets go to the nearest
-# leaf (clock_sinks_to_leaves.tcl), before the chains are reordered by leaf
+# Clock pin slew
+# Registers that the tree builder left on upper-level nets go to a leaf, and
+# leaves wider than 40 um get a second buffer (clock_sinks_to_leaves.tcl),
+# before the chains are reordered by leaf.
 source [file join [file dirname [info script]] .. scripts clock_sinks_to_leaves.tcl]
 clock_sinks_to_leaves
+split_wide_leaves 40
 
 # Chains visit their flops leaf by leaf of the tree (scan_restitch.tcl)
 source [file join [file dirname [info script]] .. scripts scan_restitch.tcl]
