@@ -682,9 +682,20 @@ The ``clk`` tree is an H-tree along the middle channel with its root at the
 fabric center. Each leaf feeds the facing clock pins of the two tiles of one
 column, and branches from the root feed the local stages and the bridge clk
 halves, balanced against the tiles' insertion delay from their timing view.
-``link_clk`` has its own balanced tree to the four bridge link halves. The skew
-targets are 80 ps within a tile and 100 ps across the fabric. In ``shift`` both
-clocks run at 10 ns.
+``link_clk`` has its own tree to the four bridge link halves. The skew targets
+are 80 ps within a tile and 100 ps across the fabric. In ``shift`` both clocks
+run at 10 ns.
+
+Every trunk of the top, from a root to a branch, a leaf or a regional tap, is
+a chain of BUFx12f repeaters at equal steps of at most 45 um along a straight
+line, and the west and east halves are mirror images of each other. A trunk
+that is one long wire balanced against one made of cells holds only at the
+corner where it was balanced, because the cells speed up at FF and the wire
+does not. In fabric-route-4 the tree builder drove the west link_clk tap over
+about 200 um of wire (60.6 ps), and link_clk reached the west bridge 74 ps
+after the east one at FF while both were balanced at SS, which cost 10.4 ps
+of hold on the link inputs. The trunk nets have one sink each, so the tree
+builder passes them by and builds a tree only below each tap and each leaf.
 
 IR drop
 -------
@@ -704,9 +715,37 @@ a tile are connected. Supply comes from VDD and VSS bumps on a 50 um
 checkerboard, the first (VDD) at (25, 25) um, modeled as sources on the M9
 straps under each bump. The top grid has M7 straps landing on the tiles' M6
 straps and M8 and M9 straps sized for the bump current, and it is sized from
-the worst tile, usually an end tile (0, 3, 4 or 7). A project script reports
-the worst instance per rail for each of the eight placed tiles as the fabric's
-drop at that tile plus the tile's own.
+the worst tile, usually an end tile (0, 3, 4 or 7). A project script reports the worst instance per rail for each of the eight placed tiles as the fabric's drop at that tile plus the tile's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width (um)
+     - Pitch of a VDD-VSS pair (um)
+   * - M7
+     - vertical, eighteen pairs a tile column
+     - 0.544
+     - 5.17
+   * - M8
+     - horizontal, over the whole fabric
+     - 2.0
+     - 7.2
+   * - M9
+     - vertical, one pair under every bump column
+     - 2.0
+     - 50, centre lines 3 um either side of the bumps'
+
+The grid of fabric-route-4 (nine M7 pairs a column, 1.6 um M8 on 10.8 um and
+1.6 um M9) dropped 1.809% of VDD at tile 0 against 1.76%. Its drop was spread
+over every level: the solver, run again with one group of layers at no
+resistance at a time, read 1.02% without M9 and V8, 0.93% without M8 and V7,
+1.02% without M7 and V6, and 0.73% without M1 to M6. So every level above M6
+was strengthened at once. The M7 straps carried only 20 um of signal wire in
+that run, so doubling them costs no routing. With the tiles' virus power
+alone on the floorplan (no standard cells), the old grid read 1.71% and the
+new one 0.99%. M8 and M9 are at the widest that the technology allows.
 
 
 Timing budgets
@@ -905,8 +944,9 @@ owed credits add up to the grant.
        and ``workload`` (all five outputs busy every cycle, prints ``FIGURE
        router_gbps``)
    * - ``fabric_tb`` tests
-     - ``virus`` (under 20,000 cycles, every connected output busy, every
-       payload bit toggled, every table port read each cycle),
+     - ``virus`` (under 20,000 cycles, every connected output busy in every
+       cycle of a 2,000-cycle window, every payload bit toggled, every table
+       port read each cycle),
        ``reset_fabric`` and ``reset_link`` (each reset alone in mid traffic
        after the FIFOs have wrapped, assertion phase swept over one clk period
        in 8 steps, access in the first cycle after), ``config`` (routers
@@ -931,6 +971,21 @@ owed credits add up to the grant.
      - scan shift through every chain, four-state (Icarus) simulation of the
        fabric with no control output or tile input unknown after reset, flat
        timing of the fabric, and the per-tile IR report
+
+The fabric bench sees only the fabric's ports, so the virus run works out
+which flit each of the 32 connected tile outputs carries in each cycle from
+the flits' timing. Every virus flow runs along its row or crosses to the other
+row in its own column, and a flit that never waits takes two cycles per tile.
+A cluster's flit reaches its first tile output three cycles after it is sent.
+A link flit reaches it two cycles after its bridge reads it from the inbound
+FIFO, and the bench dates that read by the credit that the bridge returns for
+it (the last clk edge before the link edge two cycles earlier, because the
+read count passes two synchronizer flops and a register). The exit dates the
+flit's last output in the same way. The run fails when the two dates of a flit
+disagree, when two flits claim one output in one cycle, or when any connected
+output is idle in any cycle of the window, and it names the first idle output
+and cycle and the number of idle output-cycles. The window's start and end are
+printed for the power run, which takes its activity from that window.
 
 The Murphi models run at the smallest size at which requests collide, and
 each counterexample they give becomes a bench test. The models' own notes
