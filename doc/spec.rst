@@ -944,9 +944,10 @@ owed credits add up to the grant.
        and ``workload`` (all five outputs busy every cycle, prints ``FIGURE
        router_gbps``)
    * - ``fabric_tb`` tests
-     - ``virus`` (under 20,000 cycles, every connected output busy in every
-       cycle of a 2,000-cycle window, every payload bit toggled, every table
-       port read each cycle),
+     - ``virus`` (under 20,000 cycles, every connected tile output busy in
+       every cycle of a 2,000-cycle window and every payload bit inverted
+       between consecutive flits at all 12 exits, table reads not visible at
+       the ports),
        ``reset_fabric`` and ``reset_link`` (each reset alone in mid traffic
        after the FIFOs have wrapped, assertion phase swept over one clk period
        in 8 steps, access in the first cycle after), ``config`` (routers
@@ -986,6 +987,28 @@ disagree, when two flits claim one output in one cycle, or when any connected
 output is idle in any cycle of the window, and it names the first idle output
 and cycle and the number of idle output-cycles. The window's start and end are
 printed for the power run, which takes its activity from that window.
+
+Each virus source sends one fixed payload word (its port number, the VC and a
+check pattern) and inverts it on every odd sequence number, so every payload
+bit changes from one flit to the next. The word holds no sequence number, so
+an exit takes each flit to be the next one of its source routed there. This
+is sound because a flow on one VC is delivered in order, and a lost, repeated
+or reordered flit fails the run as a broken alternation, a wrong date or a
+missing delivery. The other runs lose flits or move them to the escape VC on
+purpose, so they keep the sequence number in the payload. For each of the 12 exits and each payload
+bit the bench counts the changes between consecutive flits in the window, and
+the run fails unless every bit changes between every pair. Each tile output
+carries a single flow, and the run also checks from the trace that
+consecutive cycles of every tile output carry consecutive flits of that flow,
+so the inversion holds on all 32 tile outputs. The type alternates between 0
+and 3, and the group IDs (1 and 14, 4 and 11, 8 and 7) change in their four
+low bits only.
+
+The table reads cannot be seen at the fabric's ports. Every connected tile
+input takes a flit with a new group ID in every cycle, because its flow leaves
+by an output that is busy in every cycle, but the south inputs are tied off,
+so the south read port of each tile stays on entry 0 during the virus. The
+tile bench's ``workload`` drives all five read ports.
 
 The Murphi models run at the smallest size at which requests collide, and
 each counterexample they give becomes a bench test. The models' own notes

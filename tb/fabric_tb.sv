@@ -185,6 +185,7 @@ module fabric_tb;
     logic        vc;
     logic [7:0]  gap;
     logic        has_tag;
+    logic [15:0] seq;
   } entry_t;
 
   // Sender models (bench to fabric)
@@ -277,9 +278,11 @@ module fabric_tb;
   bit          stale_check [PORTS];
   longint      stale_before = 0;
 
-  // Measurement windows
+  // Measurement windows, with the payload changes from each exit's previous flit
   bit     window_on = 1'b0;
   longint window_deliveries [PORTS];
+  logic [39:0] window_payload [PORTS];
+  int     payload_changes [PORTS][40];
   int     probe_seq = -1;
   longint probe_sent_cycle = 0;
   longint probe_latency = -1;
@@ -297,6 +300,12 @@ module fabric_tb;
   int          fifo_order [16][$];
   longint      clk_rises = 0;
   longint      clk_before_link [4];
+
+  // Virus flits carry a fixed word per source and VC, inverted on odd sequence numbers, so every payload bit
+  // toggles from flit to flit. The word holds no sequence number: an exit takes each such flit to be the
+  // next one of its source routed there, which holds because a flow on one VC is delivered in order.
+  bit          alternating_tags = 1'b0;
+  int unsigned in_order_next [PORTS][PORTS];
 
   // Helpers
 
@@ -345,11 +354,20 @@ module fabric_tb;
     return value[11:0];
   endfunction
 
+  function automatic logic [38:0] alternating_word(int source, int vc);
+    logic [33:0] spread;
+    spread = 34'h2_9E37_79B9 * 34'(2 * source + vc + 1);
+    return {source[3:0], vc[0], spread};
+  endfunction
+
   function automatic logic [47:0] tagged_flit(int source, int group, int vc, int seq);
     logic [38:0] tag;
     logic inv;
     inv = seq[0];
-    tag = {source[3:0], vc[0], group[5:0], seq[15:0], tag_check(source, vc, group, seq)};
+    if (alternating_tags)
+      tag = alternating_word(source, vc);
+    else
+      tag = {source[3:0], vc[0], group[5:0], seq[15:0], tag_check(source, vc, group, seq)};
     if (inv)
       tag = ~tag;
     return {group[5:0], inv, inv, inv, tag};
@@ -367,6 +385,33 @@ module fabric_tb;
     seq = int'(tag[27:12]);
     return flit[41:40] == {inv, inv} && seq[0] == inv
            && tag[11:0] == tag_check(source, vc, group, seq);
+  endfunction
+
+  // A flit with no sent flit left for its exit gets a sequence number past the last one
+  function automatic bit decode_alternating(input logic [47:0] flit, input int exit_port, output int source,
+                                            output int vc, output int group, output int seq);
+    logic inv;
+    logic [38:0] tag;
+    logic [15:0] field;
+    inv = flit[39];
+    tag = inv ? ~flit[38:0] : flit[38:0];
+    source = int'(tag[38:35]);
+    vc = int'(tag[34]);
+    group = 0;
+    seq = int'(seq_next[source]);
+    if (source >= PORTS || flit[41:40] != {inv, inv} || tag != alternating_word(source, vc))
+      return 1'b0;
+
+    for (int q = int'(in_order_next[source][exit_port]); q < int'(seq_next[source]); q++) begin
+      field = route_field(source, int'(record[source][q][5:0]), exit_port);
+      if (record[source][q][7] && field[15]) begin
+        seq = q;
+        group = int'(record[source][q][5:0]);
+        in_order_next[source][exit_port] = q + 1;
+        break;
+      end
+    end
+    return 1'b1;
   endfunction
 
   function automatic logic [47:0] config_flit(int tile, int op, int index, int data, int group);
@@ -485,7 +530,10 @@ module fabric_tb;
       escape_deliveries++;
     if (window_on)
       window_deliveries[exit_port]++;
-    has_tag = decode(flit, source, tag_vc, group, seq);
+    if (alternating_tags)
+      has_tag = decode_alternating(flit, exit_port, source, tag_vc, group, seq);
+    else
+      has_tag = decode(flit, source, tag_vc, group, seq);
 
     if (expect_mode) begin
       key = {exit_port[3:0], flit};
@@ -504,6 +552,9 @@ module fabric_tb;
       fail($sformatf("corrupted or unknown flit %012h at %s", flit, port_name(exit_port)));
     if (seq >= int'(seq_next[source]) || !record[source][seq][7])
       fail($sformatf("flit %012h at %s was never sent by %s", flit, port_name(exit_port), port_name(source)));
+    if (alternating_tags && seq[0] != flit[39])
+      fail($sformatf("flit %012h at %s does not alternate with the previous one from %s (flit %0d due)", flit,
+                     port_name(exit_port), port_name(source), seq));
     if (record[source][seq][5:0] != group[5:0])
       fail($sformatf("flit %012h at %s does not match what %s sent", flit, port_name(exit_port), port_name(source)));
     if (stale_check[exit_port] && longint'(send_cycle[source][seq]) <= stale_before)
@@ -572,6 +623,7 @@ module fabric_tb;
     entry.vc = vc[0];
     entry.gap = gap[7:0];
     entry.has_tag = 1'b1;
+    entry.seq = seq[15:0];
     send_queue[p].push_back(entry);
   endtask
 
@@ -581,6 +633,7 @@ module fabric_tb;
     entry.vc = vc;
     entry.gap = gap[7:0];
     entry.has_tag = 1'b0;
+    entry.seq = '0;
     send_queue[p].push_back(entry);
   endtask
 
@@ -623,8 +676,6 @@ module fabric_tb;
     int freed;
     entry_t entry;
     int source;
-    int tag_vc;
-    int group;
     int seq;
 
     s_ready = ready[p];
@@ -715,6 +766,12 @@ module fabric_tb;
         rx_avail[p][s_vc]--;
         arrived[s_vc] = 1'b1;
         deliver(p, s_vc, s_flit);
+        if (window_on) begin
+          for (int b = 0; b < 40; b++)
+            if (window_deliveries[p] > 1 && s_flit[b] != window_payload[p][b])
+              payload_changes[p][b]++;
+          window_payload[p] = s_flit[39:0];
+        end
       end
     end
     for (int v = 0; v < 2; v++) begin
@@ -758,7 +815,9 @@ module fabric_tb;
         void'(send_queue[p].pop_front());
         sends[p]++;
         last_progress_ns = $realtime;
-        if (entry.has_tag && decode(entry.flit, source, tag_vc, group, seq)) begin
+        source = p;
+        seq = int'(entry.seq);
+        if (entry.has_tag) begin
           record[source][seq][7] = 1'b1;
           record[source][seq][8] = !lossy[p] || reup[p];
           for (int e = 0; e < PORTS; e++)
@@ -1298,9 +1357,17 @@ module fabric_tb;
     int idle;
     int first_out;
     longint first_cycle;
+    int pairs [PORTS];
+    int fewest [PORTS];
+    int fewest_bit [PORTS];
+    int output_pairs;
+    int successive;
+    int earlier;
+    int later;
 
     configure_base("fabric_base_route.hex", 1'b1);
     base_flows(100, 0);
+    alternating_tags = 1'b1;
     latency_check = 1'b1;
     for (int p = LOCALS; p < PORTS; p++)
       fifo_order[p].delete();
@@ -1316,8 +1383,15 @@ module fabric_tb;
     for (int out = 0; out < OUTPUTS; out++)
       for (int slot = 0; slot < VIRUS_WINDOW; slot++)
         output_flit[out][slot] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      window_deliveries[p] = 0;
+      for (int b = 0; b < 40; b++)
+        payload_changes[p][b] = 0;
+    end
     virus_first = clk_cycles + 2;
+    window_on = 1'b1;
     cycles(VIRUS_WINDOW);
+    window_on = 1'b0;
     end_ns = $realtime;
 
     generators_off();
@@ -1345,9 +1419,53 @@ module fabric_tb;
     $display("FIGURE virus_busy_pct %0.1f", busy);
     $display("FIGURE virus_start_ns %0.3f", start_ns);
     $display("FIGURE virus_end_ns %0.3f", end_ns);
+
+    // payload changes between consecutive flits at each exit
+    for (int p = 0; p < PORTS; p++) begin
+      pairs[p] = int'(window_deliveries[p]) - 1;
+      fewest[p] = pairs[p];
+      fewest_bit[p] = -1;
+      for (int b = 0; b < 40; b++)
+        if (payload_changes[p][b] < fewest[p]) begin
+          fewest[p] = payload_changes[p][b];
+          fewest_bit[p] = b;
+        end
+      $display("INFO virus %s payload toggles: %0d flits, every bit changed on at least %0d of %0d flit pairs%s",
+               port_name(p), window_deliveries[p], fewest[p], pairs[p],
+               (fewest_bit[p] < 0) ? "" : $sformatf(" (bit %0d fewest)", fewest_bit[p]));
+    end
+
+    // Tile outputs: consecutive cycles must carry consecutive flits of one flow, whose payloads the exits show
+    // to be inverses
+    output_pairs = 0;
+    successive = 0;
+    for (int out = 0; out < OUTPUTS; out++)
+      for (int slot = 1; slot < VIRUS_WINDOW; slot++) begin
+        earlier = output_flit[out][slot - 1] - 1;
+        later = output_flit[out][slot] - 1;
+        if (earlier < 0 || later < 0)
+          continue;
+        output_pairs++;
+        if (later == earlier + 1 && record[earlier / SEQS][earlier % SEQS][6] == record[later / SEQS][later % SEQS][6])
+          successive++;
+      end
+    $display("INFO virus tile outputs: next flit of the same flow in %0d of %0d consecutive output-cycle pairs",
+             successive, output_pairs);
+
     if (idle > 0)
       fail($sformatf("virus: %s idle in cycle %0d, %0d idle output-cycles in the window", output_name(first_out),
                      first_cycle, idle));
+    for (int p = 0; p < PORTS; p++) begin
+      if (pairs[p] < 1)
+        fail($sformatf("virus: %s delivered %0d flits in the window, too few to judge its payload toggles",
+                       port_name(p), window_deliveries[p]));
+      if (fewest[p] < pairs[p])
+        fail($sformatf("virus: %s payload bit %0d changed on %0d of %0d consecutive flit pairs", port_name(p),
+                       fewest_bit[p], fewest[p], pairs[p]));
+    end
+    if (successive < output_pairs)
+      fail($sformatf("virus: %0d consecutive tile output-cycle pairs do not carry consecutive flits of one flow",
+                     output_pairs - successive));
   endtask
 
   task automatic test_stream();
@@ -1981,6 +2099,8 @@ module fabric_tb;
     // every model variable is set here: gate-level runs start the bench from random values
     virus_watch = 1'b0;
     virus_first = 0;
+    alternating_tags = 1'b0;
+    window_on = 1'b0;
     clk_rises = 0;
     fifo_read.delete();
     for (int i = 0; i < 4; i++)
@@ -2021,6 +2141,11 @@ module fabric_tb;
       dead_exit[p] = 1'b0;
       expect_exit_left[p] = 0;
       window_deliveries[p] = 0;
+      window_payload[p] = '0;
+      for (int b = 0; b < 40; b++)
+        payload_changes[p][b] = 0;
+      for (int e = 0; e < PORTS; e++)
+        in_order_next[p][e] = 0;
       fifo_order[p].delete();
       for (int q = 0; q < SEQS; q++) begin
         seen[p][q] = '0;
