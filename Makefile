@@ -70,7 +70,13 @@ check-mutants:
 # Full sign-off: both levels from the RTL to GDS, the sign-off command on
 # each, then the project's own checks. Hours long, so it stays outside CI; a
 # failing step does not stop the others, and the target fails if any did.
+# The two levels run side by side on 15 cores: the tile on 7 threads, the
+# fabric on 8 from the committed tile views. Only the fabric's final stage
+# waits for the tile's GDS. The detailed router runs to its own end (at most
+# 64 passes), as in the runs of record.
 SIGNOFF_OUT = build/signoff
+SIGNOFF_TILE_CORES ?= 7
+SIGNOFF_FABRIC_CORES ?= 8
 .PHONY: signoff signoff-tile signoff-fabric own-checks handoff
 
 signoff-tile: tile-views
@@ -78,6 +84,8 @@ signoff-tile: tile-views
 
 signoff-fabric: fabric-final
 	$(SIGNOFF) run signoff/fabric.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/fabric
+
+fabric-final: tile-final
 
 own-checks:
 	status=0; \
@@ -87,11 +95,12 @@ own-checks:
 	exit $$status
 
 signoff:
-	status=0; \
-	$(MAKE) signoff-tile || status=1; \
-	$(MAKE) signoff-fabric || status=1; \
+	status=0; start=$$(date +%s); \
+	$(MAKE) -k -j2 signoff-tile signoff-fabric TILE_CORES=$(SIGNOFF_TILE_CORES) \
+	  FABRIC_THREADS=$(SIGNOFF_FABRIC_CORES) TILE_DRT_PASSES=64 FABRIC_DRT_PASSES=64 || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	exit $$status
 
 # Hand-off views for chip integration: GDS, LEF, Liberty at SS and FF,
@@ -99,7 +108,7 @@ signoff:
 HANDOFF = build/handoff
 handoff: tile-views fabric-views
 	mkdir -p $(HANDOFF)/tile $(HANDOFF)/fabric
-	cp $(TILE_VIEWS)/twite_tile.gds $(TILE_VIEWS)/twite_tile.lef $(TILE_VIEWS)/twite_tile_SS.lib \
+	cp $(TILE_VIEWS)/twite_tile.gds $(TILE_VIEWS)/twite_tile.lef $(TILE_VIEWS)/twite_tile_SS.lib $(TILE_VIEWS)/twite_tile_TT.lib \
 	  $(TILE_VIEWS)/twite_tile_FF.lib $(TILE_VIEWS)/twite_tile.v $(TILE_VIEWS)/twite_tile.spef \
 	  $(TILE_VIEWS)/twite_tile.sdc $(HANDOFF)/tile/
 	cp $(FABRIC_VIEWS)/* $(HANDOFF)/fabric/

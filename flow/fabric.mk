@@ -28,22 +28,20 @@ FABRIC_TILE_SOURCE ?= $(firstword $(wildcard \
 
 fabric-abstract: $(FABRIC_ABSTRACT)/twite_tile.lef
 
-# Once the routed tile's views exist, they replace the interim abstract: the
-# LEF and the SS and FF Liberty are copied, and the typical view is written
-# here from the routed database and its parasitics.
-FABRIC_TILE_VIEWS ?= build/tile/views
-FABRIC_TILE_ROUTED = build/tile/results/asap7/tile/base/6_final
+# The tile comes in as its committed views (flow/tile/views): the abstract
+# and the Liberty at SS, TT and FF, which make tile-views writes and the
+# tile's sign-off compares with the committed ones. So the fabric can run up
+# to its routed database while the tile is built, and only its final stage,
+# which merges the tile's GDS, waits for the tile.
+FABRIC_TILE_VIEWS ?= flow/tile/views
 
 ifneq ($(wildcard $(FABRIC_TILE_VIEWS)/twite_tile.lef),)
 $(FABRIC_ABSTRACT)/twite_tile.lef: $(FABRIC_TILE_VIEWS)/twite_tile.lef $(FABRIC_TILE_VIEWS)/twite_tile_SS.lib \
-    $(FABRIC_TILE_VIEWS)/twite_tile_FF.lib flow/scripts/fabric_tile_abstract.tcl
+    $(FABRIC_TILE_VIEWS)/twite_tile_TT.lib $(FABRIC_TILE_VIEWS)/twite_tile_FF.lib
 	mkdir -p $(FABRIC_ABSTRACT)
 	cp $(FABRIC_TILE_VIEWS)/twite_tile_SS.lib $(FABRIC_ABSTRACT)/twite_tile_WC.lib
+	cp $(FABRIC_TILE_VIEWS)/twite_tile_TT.lib $(FABRIC_ABSTRACT)/twite_tile_TC.lib
 	cp $(FABRIC_TILE_VIEWS)/twite_tile_FF.lib $(FABRIC_ABSTRACT)/twite_tile_BC.lib
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_SOURCE=$(FABRIC_TILE_ROUTED).odb \
-	  TILE_SPEF=$(FABRIC_TILE_ROUTED).spef ABSTRACT_CORNER=TC ABSTRACT_DIR=$(FABRIC_ABSTRACT) \
-	  openroad -threads $(FABRIC_THREADS) -exit flow/scripts/fabric_tile_abstract.tcl \
-	  > $(FABRIC_ABSTRACT)/abstract_TC.log 2>&1
 	cp $(FABRIC_TILE_VIEWS)/twite_tile.lef $(FABRIC_ABSTRACT)/twite_tile.lef
 else
 $(FABRIC_ABSTRACT)/twite_tile.lef: $(FABRIC_TILE_SOURCE) flow/scripts/fabric_tile_abstract.tcl

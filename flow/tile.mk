@@ -98,19 +98,33 @@ tile-check: tile-place
 	$(TILE_FLOW) DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(abspath $(TILE_CHECK_SCRIPT)) \
 		RUN_LOG_NAME_STEM=tile_check_floorplan TILE_CHECK_ODB=$(or $(TILE_CHECK_ODB),$(TILE_RESULTS)/3_place.odb)
 
-# Views for the fabric: abstract with the M6 bands open, Liberty at SS and FF
-# (each from its own session), netlist, parasitics, constraints and GDS
+# Views for the fabric: abstract with the M6 bands open, Liberty at SS, TT
+# and FF (each from its own session), netlist, parasitics, constraints and
+# GDS. The abstract and the Liberty files get a first line naming their
+# generator, and flow/tile/views holds committed copies of them, from which
+# the fabric starts while the tile is built.
+TILE_VIEW_HEADER = Written by make tile-views (flow/scripts/write_tile_views.tcl) from the routed tile
 tile-views: tile-final
 	mkdir -p $(TILE_VIEWS)
-	for corner in WC BC; do \
+	for corner in WC TC BC; do \
 	  $(TILE_FLOW) DONT_USE_CELLS='$(TILE_DONT_USE)' CORNER=$$corner run \
 	    RUN_SCRIPT=$(abspath flow/scripts/write_tile_views.tcl) RUN_LOG_NAME_STEM=tile_views_$$corner \
 	    TILE_VIEWS_DIR=$(abspath $(TILE_VIEWS)) TILE_PORT_DRIVERS=0 TILE_VIEWS_BAND_WIRES=$(TILE_VIEWS_BAND_WIRES) || exit 1; \
+	done
+	sed -i '1i # $(TILE_VIEW_HEADER)' $(TILE_VIEWS)/twite_tile.lef
+	for speed in SS TT FF; do \
+	  sed -i '1i /* $(TILE_VIEW_HEADER) */' $(TILE_VIEWS)/twite_tile_$$speed.lib || exit 1; \
 	done
 	cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/twite_tile.v
 	cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/twite_tile.spef
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/twite_tile.gds
 	cp flow/constraints/tile.sdc $(TILE_VIEWS)/twite_tile.sdc
+
+# The committed views, renewed from the last tile-views
+.PHONY: tile-views-commit
+tile-views-commit:
+	cp $(TILE_VIEWS)/twite_tile.lef $(TILE_VIEWS)/twite_tile_SS.lib $(TILE_VIEWS)/twite_tile_TT.lib \
+	  $(TILE_VIEWS)/twite_tile_FF.lib flow/tile/views/
 
 # Layout pictures of the placed and the routed tile
 tile-pictures: tile-final
