@@ -1,0 +1,660 @@
+===========================
+Twite-MCR integration notes
+===========================
+
+The fabric ``twite_fabric`` is a hard block of 450 x 200 um, and the chip
+places four of them, one per quadrant. Each holds eight router tiles in two
+rows, a link bridge at each end of each row and a register stage on every
+local port. It meets the eight core clusters of its quadrant at ``local0_`` to
+``local7_`` and the quadrant's link layer at ``row0_west_``, ``row0_east_``,
+``row1_west_`` and ``row1_east_``. The design is described in Twite-MCR
+specification and the ports and their protocol in Twite-MCR interface. These
+notes give what the chip needs around the block.
+
+Figures come from the layout of run fabric-route-4 (commit 1222124), from its
+sign-off run signoff-fabric-2 and from our own checks on that layout, unless
+another run is named. The fabric is not signed off, and the power grid and the
+clock trunks were changed after fabric-route-4. A layout with those changes has
+not yet been measured (see Open items).
+
+
+Outline and pins
+================
+
+The die is 450.0 x 200.0 um, with the core 1.08 um inside every edge. The tiles
+are 83.106 x 83.160 um and sit at x = 43.776, 136.896, 230.016 and 323.088 um,
+row 0 at y = 11.616 um (R0) and row 1 at y = 104.784 um (MX). The channels
+between them are 9.966 to 10.014 um wide. The bridges fill the regions west of
+x = 43.776 um and east of x = 406.194 um, and the local stages fill the strips
+below y = 11.616 um and above y = 187.944 um (run fabric-place-450).
+
+Every signal pin is 0.024 x 0.192 um at the die edge on a 0.048 um track, on
+M5 along the north and south edges and on M4 along the west and east edges. A
+local port's pins sit at the same x as its tile's local pins, so cluster K
+abuts the fabric next to tile K. Row 1 is mirrored, which puts its tiles'
+local pins, and so ``local4_`` to ``local7_``, on the north edge. A link port's
+pins sit at the same y as the west or east pins of its end tile. The clocks,
+resets, straps and the top's own scan pins are grouped at the middle of the
+south and north edges, where the channel between columns 1 and 2 meets them.
+
+Pin centres in fabric-route-4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 8 40
+
+   * - Group
+     - Pins
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``local0_`` to ``local3_``
+     - 106 each
+     - south
+     - M5
+     - x = 88.764 to 120.012, 181.884 to 213.132, 275.004 to 306.252 and
+       368.076 to 399.324
+   * - ``local4_`` to ``local7_``
+     - 106 each
+     - north
+     - M5
+     - the same x as ``local0_`` to ``local3_``
+   * - ``row0_west_``, ``row1_west_``
+     - 106 each
+     - west
+     - M4
+     - y = 24.396 to 81.996 and 117.564 to 175.164
+   * - ``row0_east_``, ``row1_east_``
+     - 106 each
+     - east
+     - M4
+     - the same y as the west ports
+   * - ``scan_in``, ``scan_out`` bits 4k to 4k + 3 (tile k)
+     - 8 a tile
+     - south (k = 0 to 3), north (k = 4 to 7)
+     - M5
+     - beside the tile's local pins, x = 85.740 to 88.812, 178.860 to
+       181.932, 271.980 to 275.052 and 365.052 to 368.124
+   * - ``clk``, ``rst_n``, ``quadrant_id[1:0]``, ``scan_en``, ``scan_in`` and
+       ``scan_out`` bits 32 and 33
+     - 9
+     - south
+     - M5
+     - x = 224.796 to 225.180
+   * - ``link_clk``, ``link_rst_n``, ``scan_in`` and ``scan_out`` bits 34
+       and 35
+     - 6
+     - north
+     - M5
+     - x = 224.892 to 225.132
+   * - ``VDD``, ``VSS``
+     - 18 each
+     - top
+     - M9
+     - bump pins (see M7 to M9, power grid and bumps)
+
+That is 1,351 signal pins. The ten signals behind each port prefix are listed
+in Twite-MCR interface, Ports.
+
+
+M6 bands for the quadrant buses
+===============================
+
+Each tile leaves a third of its M6 tracks to the top as two horizontal bands,
+where it puts no M6 metal of its own. The fabric continues the bands across
+its whole width as hard M6 obstructions from x = 0 to x = 450 um. The floorplan
+takes each band from the gaps in the tile view's M6 obstructions and places it
+over both rows, mirrored for row 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 16 48
+
+   * - From y (um)
+     - To y (um)
+     - Width (um)
+     - Over
+   * - 26.196
+     - 39.573
+     - 13.377
+     - row 0, tile band 14.580 to 27.957
+   * - 66.696
+     - 80.196
+     - 13.500
+     - row 0, tile band 55.080 to 68.580
+   * - 119.364
+     - 132.864
+     - 13.500
+     - row 1, tile band 55.080 to 68.580
+   * - 159.987
+     - 173.364
+     - 13.377
+     - row 1, tile band 14.580 to 27.957
+
+The plan puts the bands at H/6 to H/3 and 2H/3 to 5H/6 of the tile's 81.0 um
+core, which is 14.58 to 28.08 um and 55.08 to 68.58 um of the tile. The band
+nearer each tile's south edge ends 0.123 um early toward the tile centre. The
+routed tile of record (tile-route-5) has a clock via there, and its view keeps
+that via as an M6 obstruction.
+
+Inside the bands the chip may route the quadrant buses on M6 from the west edge
+to the east edge. Nothing else is open to it there:
+
+- No via may go down to M5 or up to M7 inside the outline. M5 under the bands
+  carries the tiles' supply straps at twice their base density, and M7 carries
+  the fabric's straps and wiring.
+- The fabric has no placement sites for the chip's cells, so a bus crosses the
+  450 um without a repeater, and its timing must allow for that.
+- Outside the bands, M6 belongs to the fabric (the tiles' straps and wiring,
+  the top's own straps between the bands and 531.6 um of the top's signal wire
+  in fabric-route-4, sign-off run signoff-fabric-2).
+
+Note that the fabric's LEF, as ``make fabric-views`` writes it, covers every
+layer from M1 to M9 with one obstruction over the whole outline, M6 bands
+included. The bands must be cut out of its M6 obstruction at the y ranges
+above before the chip router can use them.
+
+
+M7 to M9, power grid and bumps
+==============================
+
+Top signal routing uses M2 to M7, and clock nets stay on M4 and above. M7 is
+the fabric's top signal layer and is shared with its supply straps. It carried
+only 20.1 um of signal wire in fabric-route-4 (signoff-fabric-2). M8 and M9
+carry the grid alone. The chip routes nothing on M7, M8 or M9 over the outline.
+
+The grid as the power-grid script builds it now:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 16 24
+
+   * - Layer
+     - Straps
+     - Width (um)
+     - Pitch of a VDD-VSS pair (um)
+   * - M1, M2
+     - rails of the top's own rows
+     - 0.018
+     - 0.54
+   * - M5
+     - over the top's own rows
+     - 0.12
+     - 2.16
+   * - M6
+     - over the top's own rows, between the bands only
+     - 0.288
+     - 4.32
+   * - M7
+     - vertical, eighteen pairs to a tile column, landing on the tiles' M6
+       straps
+     - 0.544
+     - 5.172
+   * - M8
+     - horizontal, over the whole fabric
+     - 2.0
+     - 7.2
+   * - M9
+     - vertical, one pair under every bump column, centre lines 3 um either
+       side of the bumps'
+     - 2.0
+     - 50
+
+fabric-route-4 had the earlier grid, with nine M7 pairs to a tile column,
+1.6 um M8 straps on a 10.8 um pitch and 1.6 um M9 straps. Every level above M6
+was strengthened because that layout dropped 1.809% of VDD at tile 0 against
+the fabric's 1.76% (see IR drop in the specification). M8 and M9 are now at the
+widest that the technology allows. The IR figures under Power and IR drop are
+from the earlier grid.
+
+Supply comes from 36 bumps in a 50 um checkerboard, nine columns at x = 25 to
+425 um and four rows at y = 25 to 175 um. VDD and VSS alternate, with the first
+VDD at (25, 25) um, so a bump is VDD where its column and row numbers (from 0) add up to
+an even number. Every bump is a pin on its own net's M9 strap, 16 um long and
+centred on the bump. The VDD strap runs 3 um west of the bump centre and the
+VSS strap 3 um east of it. The 16 um pad is assumed until the package drawing
+gives it. Sign-off models each pad as five source points along its strap, 3 um
+apart.
+
+The outline is a whole number of bump pitches, with the bumps 25 um inside
+every edge, so the fabric lands on the chip's bump grid in any orientation. A
+copy in R0 or MY has VDD at its lower-left bump, because a bump row has an odd
+count. A copy in MX or R180 has VSS there, because a bump column has four
+bumps. The port sides mirror with the copy.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 14 28
+
+   * - Clock
+     - Pin
+     - ``func``
+     - ``shift``
+     - Sinks
+   * - ``clk``
+     - M5, south edge, x = 224.988 um
+     - 1.176 ns
+     - 10 ns
+     - the eight tile clock pins and 5,523 registers of the top
+   * - ``link_clk``
+     - M5, north edge, x = 224.988 um
+     - 1.000 ns
+     - 10 ns
+     - 3,779 registers of the bridge link halves
+
+``link_clk`` is asynchronous to ``clk``, and only the bridges cross between
+them. Both clocks carry 35 ps setup and 10 ps hold uncertainty and 5% OCV
+derates.
+
+Both trees are built inside the fabric, from the pin to every register. The
+``clk`` root buffer sits at the fabric centre in the middle channel (x = 225 um,
+y = 99.78 um). From it an H-tree runs along the middle channel to a branch
+buffer between columns 0 and 1 and another between columns 2 and 3, and from
+each branch to a leaf buffer at the clock pins of each column. Each leaf drives
+the clock pins of the column's two tiles, which face each other across the
+channel. Every trunk of the top, from the root to a branch, a leaf or a
+regional tap, is a chain of BUFx12f repeaters at equal steps of at most 45 um
+along a straight line, and the west and east halves are mirror images. The
+top's own registers hang on four regional taps (the west and east bridges and
+the south and north local-stage strips), each on its own trunk from the root,
+and the tree builder builds a tree only below each tap. After the tree, delay
+buffers ahead of the early branches bring every branch to the latest one of its
+clock, with the tiles counted at the middle of their own insertion window from
+the tile's timing view. ``link_clk`` has its own root just below the ``clk``
+root and its own trunks to taps at the bridges, with one more tap for its
+reset registers near the north edge (3 registers in fabric-route-4).
+
+In fabric-route-4 the trunks to the taps were still left to the tree builder.
+It drove the west ``link_clk`` tap over about 200 um of wire, and at FF
+``link_clk`` reached the west bridge 74 ps after the east one although both
+were balanced at SS. The repeated trunks above answer that, and their insertion
+and skew are not yet measured.
+
+Arrivals in fabric-route-4, from our flat timing (``make flat-timing``, every
+tile by its own netlist and SPEF). The arrival is the late arrival at each
+register's clock pin, the tiles' registers included, and the skew is its
+spread:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 38 12 12
+
+   * - Clock
+     - Corner
+     - Registers
+     - Arrival min / mean / max (ps)
+     - Skew (ps)
+     - Limit (ps)
+   * - ``clk``
+     - SS
+     - 34,947
+     - 530.1 / 595.3 / 623.2
+     - 93.1
+     - 100
+   * - ``clk``
+     - FF
+     - 34,947
+     - 329.7 / 367.8 / 395.1
+     - 65.4
+     - 100
+   * - ``link_clk``
+     - SS
+     - 3,779
+     - 493.0 / 520.7 / 557.7
+     - 64.8
+     - 100
+   * - ``link_clk``
+     - FF
+     - 3,779
+     - 309.2 / 330.4 / 364.8
+     - 55.6
+     - 100
+
+Sign-off (signoff-fabric-2) gives the mean arrival at the top's own registers,
+which is the reference of the port budgets below. It is 532.7 ps at SS and
+331.3 ps at FF for ``clk``, and 485.9 ps at SS and 308.7 ps at FF for
+``link_clk``. The port registers lie within 38.3 ps (``clk``) and 36.3 ps
+(``link_clk``) of that mean at SS, against sign-off's limits of 58.8 ps and
+50 ps.
+
+
+Resets
+======
+
+Both resets are asynchronous and active low at the pins. Each is synchronized
+once in its own clock by ``reset_sync`` (two flops, asynchronous assertion,
+release on the second edge) and then passes a root register and one leaf
+register for each destination, so the whole domain enters and leaves reset on
+one edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Reset
+     - Synchronizer and pipeline
+     - Registers reset
+   * - ``rst_n``
+     - ``u_clk_reset_sync``, ``clk_rst_n_root_q``, eight tile leaves and four
+       bridge leaves
+     - every tile (synchronous reset), the local stage of tile K from tile K's
+       leaf, and the clk halves of the bridges
+   * - ``link_rst_n``
+     - ``u_link_reset_sync``, ``link_rst_n_root_q``, four bridge leaves
+     - the link halves of the bridges
+
+Each half of a bridge also sees the other domain's reset leaf through a
+``sync_cell`` of its own clock, and both halves follow a stop-then-clear
+handshake, so neither clears its FIFO pointers while the other can still use
+them. The reset inputs, the bridge phases and the Gray-coded FIFO counts are
+bounded by a set_max_delay of 1.0 ns without clock latency and have no hold
+check.
+
+What a reset of one domain alone does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect at the ports
+   * - ``rst_n`` alone
+     - All group tables are emptied and every escape threshold returns to 32,
+       so the fabric must be configured again. Every flit in the fabric is
+       lost, including those in the bridge FIFOs in both directions. The
+       bridge link halves stop and clear with the clk halves and resume only
+       after ``rst_n`` is released. Every ``localK_ready`` and ``rowR_*_ready``
+       stays low through the reset and for at least 16 cycles of its own clock
+       after it.
+   * - ``link_rst_n`` alone
+     - The ``rowR_*_ready`` outputs go low, and the flits in the bridge FIFOs
+       in both directions are lost. The tables and thresholds are kept, the
+       local ports keep running, and copies toward a row port are discarded
+       while it is down. After release each row port raises ``ready`` at least
+       16 link cycles later and grants 12 normal and 4 escape credits.
+
+No port accepts a transfer while the logic behind it is in reset, and a flit
+offered in the first cycle after a reset ends is ignored and earns no credit.
+The chip must keep both clocks running while either reset is asserted, and must
+hold each reset for at least 4 cycles of its own clock, so that the other
+domain is sure to see it. The details are in Resets in the specification and in
+Twite-MCR interface, Resets.
+
+
+Port budgets
+============
+
+The input and output delays are set against the mean arrival of their clock
+at the fabric's own registers (the tiles' registers are not counted), not
+against the edge at the clock pin. The chip's tree must therefore clock a
+cluster's or a link layer's port registers at the same time as the fabric's
+own registers, which is the mean arrival given under Clocks after the edge at
+the fabric's clock pin. Any offset from that comes out of the budget. The
+straps and resets are the exception, and their 1.0 ns bound counts from the
+edge at the pin. Inputs are driven by a BUFx2_ASAP7_75t_R and outputs see a
+load of 4 fF, and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 12 24 26
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input and output delay
+     - Left inside the fabric
+   * - ``localK_*``
+     - ``func``
+     - ``clk``
+     - 470 ps
+     - 1,176 - 470 - 35 = 671 ps
+   * - ``rowR_*``
+     - ``func``
+     - ``link_clk``
+     - 450 ps
+     - 1,000 - 450 - 35 = 515 ps
+   * - ``scan_in``, ``scan_out`` bits 0 to 33
+     - ``func``
+     - ``clk``
+     - 470.4 ps (40%)
+     -
+   * - ``scan_in``, ``scan_out`` bits 34 and 35
+     - ``func``
+     - ``link_clk``
+     - 400 ps (40%)
+     -
+   * - ``scan_en``, ``quadrant_id``, ``rst_n``, ``link_rst_n``
+     - ``func``
+     -
+     - set_max_delay 1.0 ns without clock latency, no hold check
+     -
+   * - every port of the domain
+     - ``shift``
+     - ``clk`` or ``link_clk``
+     - 4.0 ns (40% of 10 ns)
+     -
+
+In ``shift`` the SDC holds ``scan_en``, ``rst_n`` and ``link_rst_n`` at 1.
+
+Results at the ports in signoff-fabric-2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Check
+     - Worst
+     - Path
+   * - setup at SS, ``func``
+     - +4.6 ps
+     - ``row1_west_in_flit[13]`` into the west bridge's inbound FIFO
+   * - hold at FF, ``func`` and ``shift``
+     - -10.4 ps, 7 endpoints
+     - ``row0_west_in_valid`` into the west bridge's inbound FIFO count (open,
+       see Clocks)
+   * - output setup at SS
+     - +278.0 ps
+     - ``row0_west_out_flit[23]``
+   * - output hold at FF
+     - +25.8 ps
+     - ``local0_out_flit[21]``
+   * - output setup at SS, ``shift``
+     - +5,578 ps
+     - ``scan_out[18]`` from tile 4
+
+Beyond timing, a cluster or link layer must drive its flits and credit pulses
+from registers, grant at most 15 credits per VC and hold ``ready`` low for at
+least 16 cycles after its own reset. A cluster must grant at least 6 normal
+credits for full rate, and a link layer at least its own credit loop in
+``link_clk`` cycles (Twite-MCR interface, Credit links).
+
+
+Tied-off ports and straps
+=========================
+
+The tiles' south ports face no neighbour, and they never reach the fabric's
+pins. Every south input of every tile is tied to 0 at the top
+(``south_peer_ready``, ``south_in_valid``, ``south_in_vc``,
+``south_in_flit[47:0]`` and ``south_out_credit[1:0]``), and the south outputs
+are left open. A south output is therefore always down, and a copy toward it is
+discarded. The ties take 458 tie cells (run fabric-place-450). The flit
+registers behind the tied inputs sit behind clock gates that never open, so our
+flat timing counts their 2,304 clock pins apart (fabric-route-4,
+``make flat-timing``).
+
+``quadrant_id[1:0]`` is a strap that forms the upper bits of every router ID,
+and tile k has ``router_id`` = {``quadrant_id``, k}. It is static in operation
+and may change only while the fabric is held in reset. It is bounded like an
+asynchronous input, and sign-off lists it as a static crossing into the tiles'
+``router_id``. It is meant for the quadrant's position (0 to 3), which makes
+every router ID on the chip distinct.
+
+
+Scan
+====
+
+The fabric has full scan with clock gating and 36 chains, none of which crosses
+a clock domain. ``scan_en`` drives the scan enable of every scan flop and the
+test enable of every clock gate. It is held low in ``func`` and high in
+``shift``, where both clocks run at 10 ns. The chains are stitched by location
+after global placement and reordered after the clock tree to visit their flops
+leaf net by leaf net, so the order of the flops within a chain is taken from
+the scan-inserted netlist.
+
+Lengths from ``make scan-fabric`` on the routed netlist of fabric-route-4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 44 26
+
+   * - Chains
+     - Clock
+     - Registers
+     - Flops
+   * - 4k to 4k + 3
+     - ``clk``
+     - tile k
+     - 991, 992, 991, 992
+   * - 32
+     - ``clk``
+     - clk halves of the west bridges, local stages 0, 1, 4 and 5, and their
+       reset leaves
+     - 2,760
+   * - 33
+     - ``clk``
+     - clk halves of the east bridges, local stages 2, 3, 6 and 7, their
+       reset leaves and the reset root
+     - 2,761
+   * - 34
+     - ``link_clk``
+     - link halves of the west bridges and their reset leaves
+     - 1,888
+   * - 35
+     - ``link_clk``
+     - link halves of the east bridges, their reset leaves and the reset root
+     - 1,889
+
+The longest chain sets the shift time, 2,761 cycles or 27.6 us at 100 MHz per
+load. The four flops of the two reset synchronizers have an asynchronous reset
+and no scan twin, and they are left out of the chains. No synchronizer first
+stage is at the end of a chain.
+
+
+Configuration rules
+===================
+
+The hardware does not check these rules, so software must keep them. They are
+stated in full in Twite-MCR interface, Configuration rules, and explained under
+Configuration in the specification.
+
+- After ``rst_n`` every table is empty. A router is first reached from its own
+  local port, or from a row port for tiles 0, 3, 4 and 7, and further routers
+  through groups that earlier writes have created.
+- Escape trees follow dimension order (along the row to the destination's
+  column, then north across to the other row, then out). Every branch of a
+  normal tree must also be the first dimension-order hop toward every
+  destination below it, and the escape tree reached through it must deliver to
+  exactly the same destinations. A normal tree built along dimension order,
+  with escape masks equal to its normal masks, keeps this rule.
+- Configuration packets whose order matters, and the packets that depend on
+  them, are injected on the escape VC, because a normal flit can move to the
+  escape VC at any router and be overtaken. Packets for the router at the entry
+  point itself may use either VC, as long as all of them use the same one.
+- A new entry is written with its next group IDs (operation 1) before its masks
+  (operation 0), so that it stays empty until it is complete.
+- ``TABLE_DEPTH`` is 25, so group IDs 25 to 63 always read an empty entry. A
+  south bit in a mask delivers nothing, since every south output is down.
+
+
+Power and IR drop
+=================
+
+Power is taken at SS over the window of the fabric bench's power virus in which
+every connected output sends a flit each cycle (524.8 to 2,880.8 ns, 2,356 ns).
+The activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - Figure
+     - Value
+     - Run
+   * - fabric at the power virus
+     - 91.32 mW
+     - fabric-route-4, signoff-fabric-2
+   * - of which the eight tiles, each at its own tile virus
+     - 75.36 mW (8 x 9.42 mW)
+     - tile-route-5, signoff-tile-2
+   * - of which the top's own cells (clock 6.00, sequential 6.02,
+       combinational 3.94)
+     - 15.95 mW
+     - fabric-route-4, signoff-fabric-2
+   * - IR load, 1.25 times the virus
+     - 114.1 mW
+     - from the above
+   * - fabric at the sustained workload
+     - not yet measured
+     -
+
+The tile virus drives all five ports of a tile, so it bounds each placed copy,
+which has at most four outputs connected.
+
+The IR limit is 3% of the supply per rail at 1.25 times the virus power, at
+every instance of every placed tile. It is shared between the tile's own grid
+(0.8%) and the fabric grid from the bumps to the tile pins (2.2%), which at the
+virus power itself is 0.64% and 1.76% (see IR drop in the specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 34 22
+
+   * - Check
+     - Limit
+     - Result
+     - Run
+   * - fabric grid, VDD, worst instance at the virus power
+     - 1.76%
+     - 1.809% (11.40 mV) at ``u_tile0`` (85.3, 53.4 um), fails
+     - fabric-route-4, signoff-fabric-2
+   * - fabric grid, VSS
+     - 1.76%
+     - 1.566% (9.87 mV) at ``u_tile3`` (364.6, 53.0 um)
+     - fabric-route-4, signoff-fabric-2
+   * - each placed tile, fabric and tile drop together, 1.25 times the virus
+     - 3%
+     - VDD 2.780% at ``u_tile0`` (14.25 mV from the fabric, 3.26 mV from the
+       tile), VSS 2.508% at ``u_tile3``, bridges at most 1.415%
+     - fabric-route-4, ``make ir-tiles``
+   * - tile's own grid at its virus power
+     - 0.64%
+     - VDD 0.414%, VSS 0.440%
+     - tile-route-5, signoff-tile-2
+   * - fabric grid of the current script
+     - 1.76%
+     - not yet measured on a routed layout
+     -
+
+
+Open items
+==========
+
+The first three stand against fabric-route-4 in the sign-off pending list,
+and the fourth concerns the views:
+
+- Hold misses by 10.4 ps at FF on 7 link inputs into the west bridge
+  (signoff-fabric-2). The repeated clock trunks are the fix and are not yet
+  measured.
+- The VDD drop of the fabric grid is 1.809% against 1.76% (signoff-fabric-2).
+  The strengthened grid is not yet measured on a routed layout.
+- Routing has 4 markers left, DRC 305 markers outside the stock rules, all
+  inside the tiles, from the first-pass routing of tile-route-5, and LVS one
+  short (signoff-fabric-2).
+- The hand-off views of the fabric were written once, on fabric-route-3. Their
+  bump pins lie on 1.6 um M9 straps, and their LEF keeps the M6 bands closed.
+  They must be written again from the layout that is handed over.
