@@ -941,8 +941,9 @@ owed credits add up to the grant.
        VC, and writes from several inputs in one cycle), ``escape``,
        ``reset`` (in mid traffic, with an access in the first cycle after it
        ends), ``random``, ``latency`` (prints ``FIGURE hop_latency_cycles``)
-       and ``workload`` (all five outputs busy every cycle, prints ``FIGURE
-       router_gbps``)
+       and ``workload`` (every input and output busy in every cycle, every
+       payload bit inverted from one flit to the next, each flit checked at
+       its exact cycle, prints ``FIGURE router_gbps``)
    * - ``fabric_tb`` tests
      - ``virus`` (under 20,000 cycles, every connected tile output busy in
        every cycle of a 2,000-cycle window and every payload bit inverted
@@ -1007,8 +1008,18 @@ low bits only.
 The table reads cannot be seen at the fabric's ports. Every connected tile
 input takes a flit with a new group ID in every cycle, because its flow leaves
 by an output that is busy in every cycle, but the south inputs are tied off,
-so the south read port of each tile stays on entry 0 during the virus. The
-tile bench's ``workload`` drives all five read ports.
+so the south read port of each tile stays on entry 0 during the virus.
+
+The tile bench's ``workload`` sends a flit into each of the five inputs in
+every cycle for 1,600 cycles, toward five different outputs that rotate from
+cycle to cycle, with the type, the whole payload and the four low group ID
+bits inverted from one flit to the next (the same payload on all inputs), so
+it bounds each tile's activity in the fabric's virus, where at most four of a
+tile's five inputs and outputs are connected and the south inputs are tied
+off. It fails when an output is idle in any cycle between the first and the
+last flit, or when a flit bit of an output keeps its value between two
+consecutive flits, except bits 47:46 at the local output, which carries the
+flit's own group ID (below 16 in this run).
 
 The Murphi models run at the smallest size at which requests collide, and
 each counterexample they give becomes a bench test. The models' own notes

@@ -40,9 +40,11 @@ DRAIN_QUARTER = 5
 ANY_VC = 255
 OUT_OF_RANGE = 40
 
-# An inverted payload keeps bit 19, the low sequence bit, so that it still toggles when every
-# other flit is inverted.
-INVERT_MASK = ((1 << 40) - 1) ^ (1 << 19)
+PAYLOAD_MASK = (1 << 40) - 1
+
+# Workload payload: bit 39 clear, so that its complement reads back as the same word, and a source field
+# (bits 38:36) past the last input, so that the bench keeps no tag for it
+WORKLOAD_WORD = 0x7A_5A5A_5A5A
 
 
 def bit(port):
@@ -86,7 +88,7 @@ class Script:
         self.sequence[(port, vc)] += 1
         filler = self.rng.getrandbits(19)
         plain = (port << 36) | (vc << 35) | (number << 19) | filler
-        payload = plain ^ INVERT_MASK if invert else plain
+        payload = plain ^ PAYLOAD_MASK if invert else plain
         return self.flit(port, ref.make_flit(group, kind, payload), vc, at, exact, expect_at, expect_vc, ordered)
 
     def config(self, port, op, index, data, vc=0, at=0, rid=None, group=None, exact=False):
@@ -250,15 +252,19 @@ def case_workload(depth):
         s.entry(LOCAL, second[out_port], bit(out_port), nexts=(0x15, 0x15, 0x15, 0x15))
     s.end_phase()
 
-    # Every input sends every cycle and the five inputs always aim at five different outputs, with every
-    # payload bit inverted from one flit to the next.
+    # Every input sends in every cycle, and the five inputs aim at five different outputs that rotate from
+    # cycle to cycle. Type, payload and the four low group ID bits are inverted from one flit to the next.
+    # All inputs send the same payload in a cycle, because with rotating targets that is the only way for
+    # every output to see each payload bit change as well.
     s.measure(rate=True)
     for t in range(1600):
+        odd = t % 2 == 1
+        payload = WORKLOAD_WORD ^ PAYLOAD_MASK if odd else WORKLOAD_WORD
+        kind = 3 if odd else ref.KIND_SPIKE
         for in_port in ALL_PORTS:
             target = (in_port + t) % 5
-            group = first[target] if t % 2 == 0 else second[target]
-            kind = ref.KIND_SPIKE if t % 2 == 0 else 3
-            s.spike(in_port, group, 0, at=t + 4, kind=kind, invert=(t % 2 == 1))
+            group = second[target] if odd else first[target]
+            s.flit(in_port, ref.make_flit(group, kind, payload), at=t + 4, exact=True, expect_at=t + 6)
     s.end_phase()
     return s
 

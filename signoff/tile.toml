@@ -51,3 +51,5 @@ reason = "scan flops are swapped in after the floorplan and the four chains are 
 
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -209,12 +209,18 @@ module tile_tb;
   int rate_first;
   int rate_last;
   int rate_flits;
-  int rate_busy_misses;
+  real rate_start_ns;
+  real rate_end_ns;
   int latency_max;
   int checked_deliveries;
   int checked_exact;
   int checked_pulses;
-  int toggle_count [PORTS][48];
+
+  // Workload window: outputs busy in each cycle, and per output and bit the changes between consecutive flits
+  logic [PORTS-1:0] busy_outputs [int];
+  int window_flits [PORTS];
+  logic [47:0] window_previous [PORTS];
+  int bit_changes [PORTS][48];
 
   function automatic logic [7:0] field_op(logic [95:0] word);
     return word[95:88];
@@ -240,9 +246,9 @@ module tile_tb;
     return vc == 0 ? NORMAL_DEPTH : ESCAPE_DEPTH;
   endfunction
 
-  // Tags of generated spikes: payload[39] set means every payload bit but bit 19 is inverted
+  // Tags of generated spikes: payload[39] set means the whole payload is inverted
   function automatic logic [39:0] plain_payload(logic [47:0] flit);
-    return flit[39] ? flit[39:0] ^ 40'hFF_FFF7_FFFF : flit[39:0];
+    return flit[39] ? ~flit[39:0] : flit[39:0];
   endfunction
 
   function automatic int tag_of(logic [47:0] flit);
@@ -251,8 +257,12 @@ module tile_tb;
     return int'({plain[38:36], plain[35], plain[34:19]});
   endfunction
 
+  // The workload's flits name no input as their source. They carry no tag, since every flit of a cycle
+  // has the same payload, and each one is expected at an exact cycle instead.
   function automatic bit has_tag(logic [47:0] flit);
-    return flit[41:40] != 2'd1;
+    logic [39:0] plain;
+    plain = plain_payload(flit);
+    return flit[41:40] != 2'd1 && int'(plain[38:36]) < PORTS;
   endfunction
 
   // Delivery of one flit at an output
@@ -402,14 +412,20 @@ module tile_tb;
         if (measure_rate) begin
           if (rate_flits == 0) begin
             rate_first = cycle;
+            rate_start_ns = $realtime - drive_delay_ns;
           end
           rate_flits++;
           rate_last = cycle;
-          for (int b = 0; b < 48; b++) begin
-            if (out_flit[p][b] != out_flit_previous[p][b]) begin
-              toggle_count[p][b]++;
+          rate_end_ns = $realtime - drive_delay_ns + period_ns;
+          if (window_flits[p] > 0) begin
+            for (int b = 0; b < 48; b++) begin
+              if (out_flit[p][b] != window_previous[p][b]) begin
+                bit_changes[p][b]++;
+              end
             end
           end
+          window_flits[p]++;
+          window_previous[p] = out_flit[p];
         end
       end else if (out_valid[p] !== 1'b0) begin
         fail($sformatf("%s_out_valid is unknown", port_name[p]));
@@ -444,15 +460,12 @@ module tile_tb;
       out_vc_previous[p] = out_vc[p];
     end
 
-    if (measure_rate && rate_flits > 0) begin
-      int busy;
-      busy = 0;
+    if (measure_rate) begin
+      logic [PORTS-1:0] busy;
       for (int p = 0; p < PORTS; p++) begin
-        busy += int'(out_valid[p] === 1'b1);
+        busy[p] = out_valid[p] === 1'b1;
       end
-      if (busy != PORTS && busy != 0) begin
-        rate_busy_misses++;
-      end
+      busy_outputs[cycle] = busy;
     end
   endtask
 
@@ -832,21 +845,87 @@ module tile_tb;
     if (measure_rate) begin
       int span;
       longint centi_gbps;
-      span = rate_last - rate_first + 1;
-      centi_gbps = (longint'(rate_flits) * 48 * 85) / longint'(span);
-      $display("workload: %0d flits in %0d cycles, %0d cycles not fully busy", rate_flits, span, rate_busy_misses);
-      $display("FIGURE router_gbps %0d.%02d", centi_gbps / 100, centi_gbps % 100);
-      if (rate_busy_misses != 0 || rate_flits != PORTS * span) begin
-        fail("outputs not busy in every cycle of the workload");
+      int idle [PORTS];
+      int idle_total;
+      int first_idle_port;
+      int first_idle_cycle;
+      string counts;
+      int pairs;
+      int short_bits;
+      int fewest_bit;
+
+      // Window from the first to the last flit at any output
+      if (rate_flits == 0) begin
+        fail("no flit leaves the tile in the workload");
+        rate_first = 0;
+        rate_last = -1;
       end
+      span = rate_last - rate_first + 1;
+
+      // Idle outputs
+      idle_total = 0;
+      first_idle_port = -1;
+      first_idle_cycle = -1;
       for (int p = 0; p < PORTS; p++) begin
-        for (int b = 0; b < 48; b++) begin
-          // group IDs below 16 reach the local output unchanged
-          if (!(p == 4 && b >= 46) && toggle_count[p][b] == 0) begin
-            fail($sformatf("%s_out_flit[%0d] never toggles in the workload", port_name[p], b));
+        idle[p] = 0;
+      end
+      for (int c = rate_first; c <= rate_last; c++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (!busy_outputs.exists(c) || !busy_outputs[c][p]) begin
+            if (idle_total == 0) begin
+              first_idle_port = p;
+              first_idle_cycle = c;
+            end
+            idle[p]++;
+            idle_total++;
           end
         end
       end
+
+      if (span > 0) begin
+        centi_gbps = (longint'(rate_flits) * 48 * 85) / longint'(span);
+        $display("INFO workload window cycles %0d to %0d (%0d cycles), %0d flits, %0d idle output-cycles", rate_first,
+                 rate_last, span, rate_flits, idle_total);
+        $display("FIGURE router_gbps %0d.%02d", centi_gbps / 100, centi_gbps % 100);
+        $display("FIGURE workload_start_ns %0.3f", rate_start_ns);
+        $display("FIGURE workload_end_ns %0.3f", rate_end_ns);
+      end
+      if (idle_total > 0) begin
+        fail($sformatf("%s idle in cycle %0d of the workload window, %0d idle output-cycles",
+                       port_name[first_idle_port], first_idle_cycle, idle_total));
+      end
+
+      // Bit changes between consecutive flits of each output. The local output keeps the group ID, which
+      // the workload holds below 16 to fit any table depth, so bits 47:46 there are left out.
+      for (int p = 0; p < PORTS; p++) begin
+        pairs = window_flits[p] - 1;
+        counts = "";
+        short_bits = 0;
+        fewest_bit = -1;
+        for (int b = 47; b >= 0; b--) begin
+          counts = {counts, $sformatf(" %0d", bit_changes[p][b])};
+          if (p == 4 && b >= 46) begin
+            continue;
+          end
+          if (bit_changes[p][b] < pairs) begin
+            short_bits++;
+            if (fewest_bit < 0 || bit_changes[p][b] < bit_changes[p][fewest_bit]) begin
+              fewest_bit = b;
+            end
+          end
+        end
+        $display("INFO workload %s: %0d flits, %0d idle cycles, changes in %0d flit pairs by bit 47 to 0:%s",
+                 port_name[p], window_flits[p], idle[p], pairs, counts);
+        if (pairs < 1) begin
+          fail($sformatf("%s sends %0d flits in the workload, too few to judge its bit changes", port_name[p],
+                         window_flits[p]));
+        end else if (short_bits > 0) begin
+          fail($sformatf("%s_out_flit[%0d] changes in %0d of %0d consecutive flit pairs, %0d bits short",
+                         port_name[p], fewest_bit, bit_changes[p][fewest_bit], pairs, short_bits));
+        end
+      end
+
+      busy_outputs.delete();
       measure_rate = 1'b0;
     end
     if (measure_latency) begin
@@ -904,7 +983,6 @@ module tile_tb;
     measure_rate = 1'b0;
     measure_latency = 1'b0;
     rate_flits = 0;
-    rate_busy_misses = 0;
     latency_max = 0;
     checked_deliveries = 0;
     checked_exact = 0;
@@ -934,8 +1012,10 @@ module tile_tb;
         owed[p][v] = 0;
         tile_credit[p][v] = 0;
       end
+      window_flits[p] = 0;
+      window_previous[p] = 48'd0;
       for (int b = 0; b < 48; b++) begin
-        toggle_count[p][b] = 0;
+        bit_changes[p][b] = 0;
       end
     end
     rst_n = 1'b0;
