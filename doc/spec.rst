@@ -807,6 +807,97 @@ allocation loop (arbitration, credit check, mask update) are expected to be the
 critical paths. The Vt mix is LVT first, with SLVT on these paths and at most
 35% of cells.
 
+Timing exceptions
+-----------------
+
+Every exception in the fabric constraints covers a crossing between ``clk``
+and ``link_clk``, an asynchronous reset into its synchronizer, or an input
+that is static in the mode. A covered path keeps the 1.0 ns bound without the
+clock trees and loses its hold check. The table gives the endpoints whose
+worst setup path each exception bounds instead of the clock period, out of
+30,668 timed endpoints in ``func`` and 21,190 in ``shift``. For the case
+analysis it gives the endpoints that the constant takes out of timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 38 12 12
+
+   * - Exception
+     - Modes
+     - Reason
+     - ``func``
+     - ``shift``
+   * - from ``scan_en``
+     - func
+     - held low in ``func``, and reaches only the SE pins of scan flops and
+       clock gates (9,466) and the tiles' ``scan_en`` (8)
+     - 9,474
+     -
+   * - from ``quadrant_id``
+     - func
+     - strap, changed only in reset, into ``router_id[4:3]`` of each tile
+     - 16
+     -
+   * - from ``rst_n`` and ``link_rst_n``
+     - both
+     - asynchronous assertion into the two reset synchronizers
+     - 4
+     - 0
+   * - to the peer reset synchronizers
+     - both
+     - the other domain's reset leaf into each bridge half
+     - 8
+     - 8
+   * - to the count synchronizers
+     - both
+     - Gray-coded FIFO counts
+     - 128
+     - 128
+   * - to the phase synchronizers
+     - both
+     - Gray-coded bridge phases
+     - 16
+     - 16
+   * - FIFO words to the output registers
+     - both
+     - read only once the synchronized count shows them written
+     - 20
+     - 404
+   * - case analysis ``scan_en`` = 1
+     - shift
+     - shift holds the scan enable high
+     -
+     - 9,474
+   * - case analysis ``rst_n`` and ``link_rst_n`` = 1
+     - shift
+     - the resets stay released while the chains shift
+     -
+     - 4
+
+Of the 404 endpoints behind the FIFO word bound, the 384 D pins of the
+bridge output registers also have single-cycle paths from their own half.
+In ``func`` those are the worse ones, while at the 10 ns
+shift period the 1.0 ns bound is the tighter one. The 20 endpoints that the
+FIFO word bound covers whole are scan inputs of the output registers, which
+the chains reach from a FIFO word of the same clock (9 in ``clk`` and 11 in
+``link_clk``, for example ``u_bridge_row1_west.g_vc[0].u_outbound_fifo.g_word[6].word_q[0]``
+into ``u_bridge_row1_west.u_clk_half.out_flit_q[12]``). These are no
+crossing. In fabric-route-4 the bound named the output registers whole, so
+their hold went unchecked, and timed as ordinary paths the worst of them
+missed hold by 1.6 ps at FF. The bound now names the D pins only, so the 20
+scan paths are timed as ordinary paths from fabric-route-5 on, and the
+sign-off's figure drops by 80.
+
+The sign-off's figure of excepted endpoints adds up the endpoints that each
+set_max_delay and each hold false path match in each mode. That makes twice
+10,050 in ``func`` and twice 556 in ``shift``, or 21,212 in signoff-fabric-2,
+and it includes the 384 D pins that keep their single-cycle paths.
+
+The counts were taken with ``flow/scripts/count_exceptions.tcl`` on the
+routed fabric of fabric-route-4, with the SS libraries and parasitics of
+sign-off run signoff-fabric-2. OpenSTA gives the worst setup path of every
+endpoint, and taking each exception out in turn gives the same counts.
+
 
 Test
 ====

@@ -29,6 +29,8 @@ set_false_path -hold -to $phase_sync
 # register only once the synchronized count shows them, so they are stable
 # for at least two cycles of the read clock when they are sampled.
 set fifo_words [get_cells -hierarchical {*g_word*word_q*}]
-set fifo_readers [get_cells -hierarchical {*u_clk_half.out_flit_q* *u_link_half.out_flit_q*}]
+# Only the D pins: the scan chain also runs from a word into an output
+# register's SI in the same clock, and that path keeps its hold check.
+set fifo_readers [get_pins -hierarchical {*u_clk_half.out_flit_q*/D *u_link_half.out_flit_q*/D}]
 set_max_delay 1000 -ignore_clock_latency -from $fifo_words -to $fifo_readers
 set_false_path -hold -from $fifo_words -to $fifo_readers
