@@ -106,7 +106,6 @@ FABRIC_ECO_INPUTS = $(FABRIC_RESULTS)/5_2_route.odb flow/fabric/eco.tcl flow/fab
 fabric-eco: fabric-route
 	if ! sha1sum $(FABRIC_ECO_INPUTS) | cmp -s - $(FABRIC_ECO_DONE); then \
 	  $(FABRIC_LATE) run RUN_SCRIPT=$(abspath flow/fabric/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	    $(if $(FABRIC_DRT_PASSES),FABRIC_ECO_DRT_PASSES=$(FABRIC_DRT_PASSES)) \
 	    && sha1sum $(FABRIC_ECO_INPUTS) > $(FABRIC_ECO_DONE); \
 	fi
 

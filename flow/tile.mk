@@ -60,7 +60,6 @@ TILE_ECO_INPUTS = $(TILE_RESULTS)/5_2_route.odb flow/tile/eco.tcl flow/tile/repa
 tile-eco: tile-route
 	if ! sha1sum $(TILE_ECO_INPUTS) | cmp -s - $(TILE_ECO_DONE); then \
 	  $(TILE_LATE_FLOW) run RUN_SCRIPT=$(abspath flow/tile/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	    $(if $(TILE_DRT_PASSES),TILE_ECO_DRT_PASSES=$(TILE_DRT_PASSES)) \
 	    && sha1sum $(TILE_ECO_INPUTS) > $(TILE_ECO_DONE); \
 	fi
 

@@ -15,7 +15,27 @@ proc extract_and_read {spef} {
     read_spef -corner $corner $spef
   }
 }
+
+# Extraction reorders every wire and drops its patches (the min-area
+# rectangles). On a stock block, check_drc read 5,843 violations in a
+# database written after it, against 5 before. So it runs on copies of the
+# wires. The routed wires are attached again before anything else, and the
+# extracted values, which timing keeps from the SPEF, leave the database.
+set block [ord::get_db_block]
+set routed_wires {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $wire detach
+  [odb::dbWire_create $net] append $wire
+  lappend routed_wires $net $wire
+}
 extract_and_read $results/5_4_eco.spef
+foreach {net wire} $routed_wires {
+  odb::dbWire_destroy [$net getWire]
+  $wire attach $net
+  $net destroyParasitics
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(FABRIC_SDC_FILE)
@@ -34,7 +54,7 @@ if {$setup_before >= 0.0 && $hold_before >= $hold_floor} {
 }
 file copy -force $results/5_2_route.odb $results/5_2_route_pre_eco.odb
 
-# Pins and places of every net before the repair
+# Pins and places of every net, and every cell's master, before the repair
 proc net_keys {block} {
   set keys [dict create]
   foreach net [$block getNets] {
@@ -48,13 +68,24 @@ proc net_keys {block} {
   }
   return $keys
 }
-set block [ord::get_db_block]
 set before [net_keys $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # Repair on the extracted parasitics
-source $::env(FASTROUTE_TCL)
+# The database carries the flow's routing layers and global-route
+# adjustments. FASTROUTE_TCL is not sourced, because it would put the
+# platform's 0.25 back on every layer.
 global_route -start_incremental
 source flow/fabric/repair.tcl
+# The flow's margins (hold 15 ps at the fabric) would touch hundreds of
+# endpoints that already pass: on a copy of fabric-route-4 hold repair put
+# 577 cells over the die. Here only real misses are repaired, setup to zero
+# and hold to the floor.
+set ::env(SETUP_SLACK_MARGIN) 0
+set ::env(HOLD_SLACK_MARGIN) $hold_floor
 repair_timing_helper
 
 # Hold misses that repair_timing leaves (RSZ-0064) get a delay cell right
@@ -86,28 +117,180 @@ for {set round 0} {$round < 3} {incr round} {
   if {$round_added == 0} break
 }
 puts "eco: $added delay cells"
+
+# Legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of every net whose pins changed or moved are taken up and routed again
 set after [net_keys $block]
-set rerouted 0
+set rerouted {}
 dict for {name key} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $key} continue
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
+  lappend rerouted $name
 }
-puts "eco: $rerouted nets to route again"
+puts "eco: [llength $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The router restarts from its first pass on a routed database, so the ECO
-# takes the same cap on passes as the fabric's routing.
-set passes [expr {[info exists ::env(FABRIC_ECO_DRT_PASSES)] ? $::env(FABRIC_ECO_DRT_PASSES) : 64}]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $results/maze_eco.log \
-  -droute_end_iter [expr {$passes - 1}] -verbose 1
+# Wire of a held net copied as special boxes, which the router takes as fixed
+# shapes. Each path segment becomes its own box with its end extensions. The
+# decoder's getRect does not work from Tcl, so patches are read from the raw
+# wire data, where a patch is opcode 14 followed by its four offsets.
+proc copy_wire {wire swire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set patches {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    if {([$wire getOpcode $i] & 31) == 14} {
+      foreach j {0 1 2 3} {
+        lappend patches [$wire getData [expr {$i + $j}]]
+      }
+      incr i 3
+    }
+  }
+  set started 0
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set box {}
+    switch -- $opcode {
+      0 - 1 - 2 - 3 {
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set started 0
+      }
+      4 - 5 {
+        if {$opcode == 4} {
+          lassign [$decoder getPoint] x y
+          set ext [expr {$width / 2}]
+        } else {
+          lassign [$decoder getPoint_ext] x y ext
+        }
+        if {$started && $y == $y0 && $x != $x0} {
+          set box [list [expr {min($x0 - $ext0, $x - $ext)}] [expr {$y - $width / 2}] \
+            [expr {max($x0 + $ext0, $x + $ext)}] [expr {$y + $width / 2}]]
+        } elseif {$started && $x == $x0 && $y != $y0} {
+          set box [list [expr {$x - $width / 2}] [expr {min($y0 - $ext0, $y - $ext)}] \
+            [expr {$x + $width / 2}] [expr {max($y0 + $ext0, $y + $ext)}]]
+        }
+        lassign [list $x $y $ext 1] x0 y0 ext0 started
+      }
+      6 {
+        odb::dbSBox_create $swire [$decoder getVia] $x0 $y0 STRIPE
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set ext0 [expr {$width / 2}]
+      }
+      7 {
+        odb::dbSBox_create $swire [$decoder getTechVia] $x0 $y0 STRIPE
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set ext0 [expr {$width / 2}]
+      }
+      8 {
+        set patches [lassign $patches dx1 dy1 dx2 dy2]
+        set box [list [expr {$x0 + $dx1}] [expr {$y0 + $dy1}] [expr {$x0 + $dx2}] [expr {$y0 + $dy2}]]
+      }
+      11 {
+        set width [[$decoder getRule] getWidth]
+      }
+    }
+    if {[llength $box]} {
+      # The router reads a special box as a centre line, so one side must be even
+      lassign $box x1 y1 x2 y2
+      if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
+        incr x2
+      }
+      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
+    }
+  }
+  $decoder -delete
+}
+
+# Every other net is held out of the router's sight
+# On a routed database the router works over the whole die and takes every
+# routed net it finds in a work area, which would have taken hours on the
+# fabric. Each held net's wire is detached and its guides are put aside, so
+# that only work areas along the rerouted nets have anything to do. Held
+# wires whose guides pass within 10 um of a rerouted net's guides are copied
+# to special nets as obstacles. The test runs on a 10 um grid, so some up to
+# 20 um away are copied too.
+set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+set rerouted_names [dict create]
+set near_bins [dict create]
+foreach name $rerouted {
+  dict set rerouted_names $name 1
+  foreach guide [[$block findNet $name] getGuides] {
+    set box [$guide getBox]
+    for {set i [expr {[$box xMin] / $margin - 1}]} {$i <= [$box xMax] / $margin + 1} {incr i} {
+      for {set j [expr {[$box yMin] / $margin - 1}]} {$j <= [$box yMax] / $margin + 1} {incr j} {
+        dict set near_bins "$i $j" 1
+      }
+    }
+  }
+}
+set held {}
+set obstacles {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $rerouted_names [$net getName]]} continue
+  set guides {}
+  set near 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    for {set i [expr {[$box xMin] / $margin}]} {!$near && $i <= [$box xMax] / $margin} {incr i} {
+      for {set j [expr {[$box yMin] / $margin}]} {!$near && $j <= [$box yMax] / $margin} {incr j} {
+        set near [dict exists $near_bins "$i $j"]
+      }
+    }
+  }
+  if {$near || ![llength $guides]} {
+    set obstacle [odb::dbNet_create $block eco_obstacle_[llength $obstacles]]
+    $obstacle setSpecial
+    copy_wire $wire [odb::dbSWire_create $obstacle ROUTED]
+    lappend obstacles $obstacle
+  }
+  $net clearGuides
+  $wire detach
+  lappend held [list $net $wire $guides]
+}
+puts "eco: [llength $held] nets held, [llength $obstacles] of them copied as obstacles"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $results/maze_eco.log -verbose 1
+
+# Held nets back, with their own wires and guides
+foreach obstacle $obstacles {
+  odb::dbNet_destroy $obstacle
+}
+foreach item $held {
+  lassign $item net wire guides
+  if {[$net getWire] ne "NULL"} {
+    error "eco: the router wired held net [$net getName]"
+  }
+  $wire attach $net
+  foreach guide $guides {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested jumper term
+    set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $created setIsJumper $jumper
+    $created setIsConnectedToTerm $term
+  }
+}
 if {![design_is_routed]} {
   error "eco: unrouted nets after the repair"
 }
