@@ -89,7 +89,7 @@ fabric-final: tile-final
 
 own-checks:
 	status=0; \
-	for target in xcheck scan-tile scan-fabric tile-clock-check flat-timing slvt-share ir-tiles; do \
+	for target in xcheck scan-tile scan-fabric tile-clock-check flat-timing slvt-share ir-tiles port-toggles; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

@@ -709,11 +709,17 @@ current, so at the virus power itself, which signoff computes, the limits are
 SS supply of 0.63 V these are 4.0 mV and 11.1 mV (5.0 mV and 13.9 mV at 1.25
 times).
 
-Power is taken at SS. The tile-level virus drives all five ports, so it bounds
-the load of each placed copy in the fabric virus, where at most four outputs of
-a tile are connected. Supply comes from VDD and VSS bumps on a 50 um
-checkerboard, the first (VDD) at (25, 25) um, modeled as sources on the M9
-straps under each bump. The top grid has M7 straps landing on the tiles' M6
+Power is taken at SS. The tile's own drop is computed with the power of the
+tile bench's ``workload`` run, which drives all five inputs and keeps all five
+outputs busy in every cycle with every payload bit inverted from one flit to
+the next. No run can drive a tile's ports harder than that, and in the fabric's
+``virus`` at most four ports of a tile are connected and the south inputs are
+tied off, so the workload bounds the activity of each placed tile.
+``make port-toggles`` shows this with figures. It prints the mean toggles per
+cycle of each port group of the eight tiles in the virus next to those of the
+workload, with their ratios (see the run records). Supply comes from VDD and
+VSS bumps on a 50 um checkerboard, the first (VDD) at (25, 25) um, modeled as
+sources on the M9 straps under each bump. The top grid has M7 straps landing on the tiles' M6
 straps and M8 and M9 straps sized for the bump current, and it is sized from
 the worst tile, usually an end tile (0, 3, 4 or 7). A project script reports the worst instance per rail for each of the eight placed tiles as the fabric's drop at that tile plus the tile's own.
 

@@ -59,3 +59,9 @@ slvt-share:
 .PHONY: ir-tiles
 ir-tiles:
 	$(PYTHON) tests/ir/ir_per_tile.py --fabric build/signoff/fabric --tile build/signoff/tile
+
+# Toggle rates at every tile port in the fabric's virus against the tile's own
+# workload run, from the two sign-off runs' activity files
+.PHONY: port-toggles
+port-toggles:
+	$(PYTHON) tests/power/port_toggles.py --fabric build/signoff/fabric --tile build/signoff/tile
