@@ -53,3 +53,13 @@ reason = "scan flops are swapped in after the floorplan and the four chains are 
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# The tile's views that the fabric starts from are committed
+# (flow/tile/views) and must equal the ones that make tile-views writes
+[[rebuilt]]
+committed = "flow/tile/views/twite_tile.lef"
+built = "$tile_work/views/twite_tile.lef"
+
+[[rebuilt]]
+committed = "flow/tile/views/twite_tile_*.lib"
+built = "$tile_work/views/twite_tile_*.lib"
