@@ -46,9 +46,10 @@ set_propagated_clock [all_clocks]
 set hold_floor [expr {[info exists ::env(FABRIC_ECO_HOLD_FLOOR)] ? $::env(FABRIC_ECO_HOLD_FLOOR) : 5.0}]
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-puts [format "eco: routed setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (floor %.1f ps)" \
-  $setup_before [total_negative_slack -max] $hold_before $hold_floor]
-if {$setup_before >= 0.0 && $hold_before >= $hold_floor} {
+set slew_before [sta::max_slew_violation_count]
+puts [format "eco: routed setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (floor %.1f ps), %d slew misses" \
+  $setup_before [total_negative_slack -max] $hold_before $hold_floor $slew_before]
+if {$setup_before >= 0.0 && $hold_before >= $hold_floor && $slew_before == 0} {
   puts "eco: nothing to repair, 5_2_route.odb left as it is"
   exit
 }
@@ -86,7 +87,20 @@ source flow/fabric/repair.tcl
 # and hold to the floor.
 set ::env(SETUP_SLACK_MARGIN) 0
 set ::env(HOLD_SLACK_MARGIN) $hold_floor
-repair_timing_helper
+
+# Slew misses first, with a margin of 5% against the extraction here. In
+# tile-route-9 one placement buffer (BUFx6f) drove 50 loads, and sign-off
+# read 0.342 ns at 20 of its pins against 0.32 ns, though global route had
+# met the limit with the flow's 20% margin.
+set ::env(SLEW_MARGIN) 5
+set ::env(CAP_MARGIN) 5
+repair_design_helper
+
+# Setup only: hold goes to the delay cells below, each right before its load
+# pin. On fabric-route-5 the flow's hold repair put an HB4xp67 (114 ps at SS)
+# on the shared net of row0_east_in_valid, which also feeds the word gates'
+# enables, and took setup from +37.8 to -14.7 ps.
+repair_timing_helper -setup
 
 # Hold misses that repair_timing leaves (RSZ-0064) get a delay cell right
 # before the load pin. A pin with less than 40 ps of setup slack is left
