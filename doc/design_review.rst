@@ -82,7 +82,10 @@ kept with the run records.
        4.5 ps at FF on two scan inputs in clk, not on a crossing. Run
        signoff-fabric-2 (fabric-route-4): the same checks pass and setup
        passes; hold misses by 10.4 ps at FF on 7 link inputs into the west
-       bridge, inside link_clk and not on a crossing
+       bridge, inside link_clk and not on a crossing. Run signoff-fabric-4
+       (fabric-route-5, repeated clock trunks and the ECO stage): the same
+       checks and slack pass at SS and FF in both modes, and flat timing
+       passes (hold +4.1 ps at FF)
    * - R6
      - A configuration packet is written when it leaves the head, but the
        flit behind it looked the table up on arrival. Cluster 0 writes entry 5
@@ -132,7 +135,11 @@ kept with the run records.
        channel. Run signoff-fabric-2 (fabric-route-4, the channel's first
        rail given its via stacks): every tile within 3% (worst u_tile0, VDD
        2.780%, end tiles 3 and 7 at 2.684% and 2.568%), bridges at most
-       1.415%; signoff ir reads VDD 1.809% at u_tile0 against 1.76%
+       1.415%; signoff ir reads VDD 1.809% at u_tile0 against 1.76%. Run
+       signoff-fabric-4 (fabric-route-5, grid strengthened above M6, tiles at
+       10.24 mW): signoff ir passes with VDD 1.14% and VSS 0.99%, and make
+       ir-tiles reads every tile within 3% (worst u_tile4, VDD 1.892%, end
+       tiles 0, 3, 4 and 7 the highest), bridges at most 0.924%
    * - R10
      - With the M6 bands at the outer sixths of the tile, the port buffers
        along the north and south edges lie under no M6, and their current
@@ -145,7 +152,9 @@ kept with the run records.
      - signoff ir on the tile at the tile virus, worst instance per rail with
        its position. Run signoff-tile-2: VDD 0.414% at ``_32544_`` (81.54,
        20.79 um), VSS 0.440% at a clock buffer (81.22, 30.24 um), against
-       0.64%
+       0.64%. tile-route-9 (10.24 mW with the stricter workload): VDD 0.374%
+       at ``output325`` (81.68, 20.79 um), VSS 0.416% at a clock buffer (81.0,
+       38.34 um), and the tile signs off
    * - R11
      - Choosing ``TABLE_DEPTH`` to come nearest the size estimate could be read
        as logic added to reach a size.

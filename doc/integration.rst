@@ -11,11 +11,13 @@ local port. It meets the eight core clusters of its quadrant at ``local0_`` to
 specification and the ports and their protocol in Twite-MCR interface. These
 notes give what the chip needs around the block.
 
-Figures come from the layout of run fabric-route-4 (commit 1222124), from its
-sign-off run signoff-fabric-2 and from our own checks on that layout, unless
-another run is named. The fabric is not signed off, and the power grid and the
-clock trunks were changed after fabric-route-4. A layout with those changes has
-not yet been measured (see Open items).
+The fabric of record is now fabric-route-5 (commit 9a988b4), with repeated
+clock trunks and the stronger grid. Its sign-off run is signoff-fabric-4, and
+its clock skew, flat timing and IR figures are in the run record (Fabric:
+repeated clock trunks, a stronger grid, ECO) and in the README. The pin, band
+and scan figures below were read on fabric-route-4 (commit 1222124) and its
+sign-off run signoff-fabric-2; the floorplan, the pins and the chains did not
+change between the two runs, but the figures were not read again.
 
 
 Outline and pins
@@ -644,17 +646,8 @@ virus power itself is 0.64% and 1.76% (see IR drop in the specification).
 Open items
 ==========
 
-The first three stand against fabric-route-4 in the sign-off pending list,
-and the fourth concerns the views:
-
-- Hold misses by 10.4 ps at FF on 7 link inputs into the west bridge
-  (signoff-fabric-2). The repeated clock trunks are the fix and are not yet
-  measured.
-- The VDD drop of the fabric grid is 1.809% against 1.76% (signoff-fabric-2).
-  The strengthened grid is not yet measured on a routed layout.
-- Routing has 4 markers left, DRC 305 markers outside the stock rules, all
-  inside the tiles, from the first-pass routing of tile-route-5, and LVS one
-  short (signoff-fabric-2).
 - The hand-off views of the fabric were written once, on fabric-route-3. Their
   bump pins lie on 1.6 um M9 straps, and their LEF keeps the M6 bands closed.
   They must be written again from the layout that is handed over.
+- The clock, timing and IR tables of this note still give fabric-route-4's
+  figures; fabric-route-5's are in its run record.

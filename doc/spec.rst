@@ -712,12 +712,16 @@ times).
 Power is taken at SS. The tile's own drop is computed with the power of the
 tile bench's ``workload`` run, which drives all five inputs and keeps all five
 outputs busy in every cycle with every payload bit inverted from one flit to
-the next. No run can drive a tile's ports harder than that, and in the fabric's
-``virus`` at most four ports of a tile are connected and the south inputs are
-tied off, so the workload bounds the activity of each placed tile.
-``make port-toggles`` shows this with figures. It prints the mean toggles per
+the next. In the fabric's ``virus`` at most four ports of a tile are connected
+and the south inputs are tied off, so the workload bounds the activity of
+each placed tile in total. ``make port-toggles`` prints the mean toggles per
 cycle of each port group of the eight tiles in the virus next to those of the
-workload, with their ratios (see the run records). Supply comes from VDD and
+workload. On fabric-route-5 and tile-route-9 the payload bits toggle 0.998
+times a cycle in the virus and 0.999 in the workload, and a tile's ports make
+about 367 toggles a cycle in the virus against 460 in the workload. The bound
+does not hold at every port group: the virus also inverts the type, so the
+header bits (47:40) of a tile's inputs toggle 0.749 times a cycle against
+0.499 in the workload. Supply comes from VDD and
 VSS bumps on a 50 um checkerboard, the first (VDD) at (25, 25) um, modeled as
 sources on the M9 straps under each bump. The top grid has M7 straps landing on the tiles' M6
 straps and M8 and M9 straps sized for the bump current, and it is sized from

@@ -211,6 +211,26 @@ macros. A dash means the stage does not give the figure.
      - 0
      - 7 (router, pass 3)
      - not recorded
+   * - tile-route-9
+     - 9a988b4
+     - tile
+     - GDS after the ECO stage, router to its own end (7 passes)
+     - \+0.0115 (signoff)
+     - 0
+     - \+0.0052 (signoff, FF)
+     - 0
+     - 0 (router); 0 (signoff drc)
+     - 3,740.6
+   * - fabric-route-5
+     - 9a988b4
+     - fabric
+     - GDS after the ECO stage, router to its own end (7 passes)
+     - \+0.038 (signoff)
+     - 0
+     - \+0.006 (signoff, FF)
+     - 0
+     - 0 (router); 0 (signoff drc)
+     - 5,861.9
 
 Records
 =======
@@ -228,3 +248,5 @@ Records
 - `Fabric routing on the routed tile's views <fabric_route_3.rst>`_
 - `Tile routing: margins and a fourth pass <tile_route_8.rst>`_
 - `Fabric: supply vias in the channels, and margins <fabric_route_4.rst>`_
+- `Tile: routed to zero, clock leaves and ports <tile_route_9.rst>`_
+- `Fabric: repeated clock trunks, a stronger grid, ECO <fabric_route_5.rst>`_

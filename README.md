@@ -9,123 +9,113 @@ south, east, west, local) carrying 48-bit single-flit spike packets over
 credit links with a normal and an escape virtual channel, and forks each
 packet to the outputs that its group table names.
 
-![Routed router tile after the first pass of detailed routing (run tile-route-5)](runs/tile_route.png)
+![Routed fabric, eight tiles with their bridges and local stages (run fabric-route-5)](runs/fabric_route_5.png)
 
-![Routed fabric after four passes of detailed routing (run fabric-route-4)](runs/fabric_route.png)
+The router tile signs off: `signoff run signoff/tile.toml` reads SIGNOFF PASS
+on tile-route-9 (28 checks, sign-off run signoff-tile-5). The fabric built on
+that tile, fabric-route-5, signs off too: `signoff run signoff/fabric.toml`
+reads SIGNOFF PASS (29 checks, sign-off run signoff-fabric-4), with the tiles
+as their committed views and GDS and their power from the tile's own run. Flat
+timing of the whole fabric passes at SS and FF in both modes. The two levels
+were built and signed off step by step in one session, not yet by one `make
+signoff` from a clean checkout, so the design is not released.
 
-The design is not signed off. Both levels have been routed and streamed to
-GDS and have had full sign-off runs. Detailed routing converges once it is
-given a fourth pass: the fabric (fabric-route-4) ends with 7 router
-violations and the tile (tile-route-8, not yet the tile of record) with 118,
-but neither is clean, and the fabric misses hold by 10.4 ps at FF. The RTL
-is frozen at commit ed85924. Figures below come from the runs and commits
-named with them; the tile of record's sign-off figures are from commit
-5bfe23b, the fabric's from its layout at commit 1222124, judged with the
-configuration and scripts as committed with this README.
+Both layouts were built by the flows at commit 42c6f97 up to detailed routing
+and at commit 9a988b4 for the ECO and final stages. In between, the FIFO word
+bound of the fabric's constraints was narrowed to D pins (aa5bb26), after the
+fabric's routing had started. Both sign-off runs used the configuration and
+constraints at 9a988b4 with an empty `signoff/pending`; the commits after it
+change documents, run records, one comment and `signoff/pending` only. The RTL is frozen at commit ed85924.
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Router throughput | 204 Gb/s | 204.00 Gb/s | tile_tb test=workload, ed85924 |
-| Hop latency without contention | at most 5 cycles | 2 cycles | tile_tb test=latency, ed85924 |
-| Cluster stream through the local stage | 1.0 flit per cycle | 1.000 | fabric_tb test=stream, ed85924 |
-| Power virus: share of busy connected outputs | every output, every cycle | 100.0% | fabric_tb test=virus, ed85924 |
-| Tile size | about 26,000 cells | 25,995 cells at TABLE_DEPTH 25 | tile-depth-scan, 21d6611 |
-| Tile outline at 54% | near square | 83.106 x 83.160 um die, 53.99% | tile-place-depth25, ed85924 |
-| Tile placed setup slack at SS, 1.176 ns | WNS at least -0.059 ns | +0.039 ns (ideal clock) | tile-place-depth25, ed85924 |
-| Fabric outline | multiple of 50 um, bumps centered | 450 x 200 um, 25.0 um bump margins | fabric-place-450, ed85924 |
-| Channels between tiles | at most 12 um | 9.966 to 10.014 um | fabric-place-450, ed85924 |
-| Fabric top's own cells | 22,000 planned ceiling | 23,627 at synthesis (signoff's count, tiles left out) | signoff-fabric-2, 1222124 |
-| Tile clock skew | 80 ps | 38.7 ps at SS, 36.4 ps at FF (routed, own script); signoff 34.9 ps | tile-route-5, 5bfe23b |
-| SLVT share of tile cells | at most 35% | 0.5% (140 of 28,338, routed netlist) | tile-route-5, 5bfe23b |
-| Tile setup and hold, extracted | not negative | setup -18.2 ps at SS (13 endpoints), hold +5.0 ps at FF; estimates on an unfinished routing | signoff-tile-2, 5bfe23b |
-| Tile static IR drop, own grid | 0.64% at virus power (0.8% at 1.25 times) | VDD 0.414%, VSS 0.440% at 9.42 mW | signoff-tile-2, 5bfe23b |
-| Tile routing, DRC, LVS | clean | 8,051 router markers, 368 DRC markers, 480 shorts (first routing pass only) | signoff-tile-2, 5bfe23b |
-| Tile routing, DRC, LVS, four passes (candidate) | clean | 118 router violations; signoff: 88 routing markers, 15 DRC markers, 11 shorts; setup -24.6 ps at SS (76 endpoints), slew passes | tile-route-8, 6997b64 |
-| Tile hold buffers | (none set) | 453 with the scan order by clock leaf, against about 2,650 | tile-route-6, a9583f8 |
-| Fabric setup and hold, extracted, tiles as Liberty views | not negative | setup met at SS; hold -10.4 ps at FF on 7 link inputs into the west bridge | signoff-fabric-2, 1222124 |
-| Fabric flat timing (sta, every tile by its own netlist and SPEF) | not negative | setup +4.6 ps at SS in func, SS shift passes; hold -10.4 ps at FF in func and shift (the same link inputs) | flat-timing, 1222124 |
-| Fabric clock skew, flat | 100 ps | clk 93.1 ps, link_clk 64.8 ps at SS; 65.4 ps and 55.6 ps at FF (own script) | flat-timing, 1222124 |
-| Static IR drop at 1.25 times virus power, each placed tile | 3% a rail | VDD 2.780% at worst (u_tile0), VSS 2.508% (u_tile3), bridges at most 1.415% (own script) | ir-tiles, 1222124 |
-| Static IR drop of the top's own cells | 1.76% (signoff's bar for the top) | VDD 1.809% at u_tile0 (4.027% in the middle channel before the via fix), VSS within | signoff-fabric-2, 1222124 |
-| Fabric routing, DRC, LVS | clean | 7 router violations after four passes; signoff: 4 routing markers, 305 DRC markers outside the stock rules (all inside the tiles, from tile-route-5), 1 LVS short | fabric-route-4, signoff-fabric-2, 1222124 |
+| Router throughput | 204 Gb/s | 204.00 Gb/s | tile_tb test=workload in signoff-tile-5, 9a988b4 |
+| Hop latency without contention | at most 5 cycles | 2 cycles | tile_tb test=latency in signoff-tile-5, 9a988b4 |
+| Cluster stream through the local stage | 1.0 flit per cycle | 1.000 | fabric_tb test=stream, 9a988b4 |
+| Power virus | every connected output busy every cycle, every payload bit toggled | 0 idle output-cycles of 64,000; every payload bit inverted between consecutive flits at all 12 exits | fabric_tb test=virus, 9a988b4 |
+| Tile outline | at most 6,912 um2 | 83.106 x 83.160 um, 6,911.1 um2 | tile-route-9, 9a988b4 |
+| Fabric outline | at most 90,000 um2 | 450 x 200 um, 90,000 um2, bumps centered | fabric-route-5, 9a988b4 |
+| Tile cells | 52,000 ceiling (26,000 planned) | 23,286 logic cells, 3,966 flops | signoff-tile-5, 9a988b4 |
+| Tile routing, DRC, LVS | clean | 0 router violations after 7 passes; no DRC marker outside the stock classes; LVS clean | tile-route-9, signoff-tile-5 |
+| Tile setup at SS, hold at FF | not negative | +11.5 ps, +5.2 ps | signoff-tile-5 |
+| Tile clock skew, clock pin slew | 80 ps, 60 ps at TT | 22.3 ps (sign-off), 27.3 ps SS and 23.2 ps FF (own script); slew at most 34.0 ps | signoff-tile-5, tile-clock-check |
+| SLVT share | at most 35% | tile 0.4% (116 of 26,040), fabric top 11.5% | slvt-share on the routed netlists |
+| Tile static IR drop at virus power | 0.64% (0.8% at 1.25 times) | VDD 0.374%, VSS 0.416% at 10.24 mW | signoff-tile-5 |
+| Fabric routing, DRC, LVS | clean | 0 router violations after 7 passes and the ECO stage; no DRC marker outside the stock classes (287,001 in them, not judged); LVS clean | fabric-route-5, signoff-fabric-4 |
+| Fabric setup and hold, tiles as Liberty views | not negative | setup +38.1 ps at SS, hold +6.0 ps at FF, in func and shift | signoff-fabric-4 |
+| Fabric flat timing (every tile by its netlist and SPEF) | not negative | setup +15.4 ps at SS func, hold +4.1 ps at FF func and shift, +28.2 ps at SS; all four sessions pass | flat-timing, 9a988b4 |
+| Fabric clock skew, flat | 100 ps | clk 75.0 ps at SS, 53.6 ps at FF; link_clk 46.9 ps and 36.6 ps | flat-timing, 9a988b4 |
+| Fabric static IR drop of the top | 1.76% at virus power | VDD 1.14% at u_tile4, VSS 0.99% (tiles at 10.24 mW each, 99.97 mW in all) | signoff-fabric-4 |
+| Static IR drop at 1.25 times virus power, each placed tile | 3% a rail | VDD 1.892% at worst (u_tile4), VSS 1.759% (u_tile7), bridges and local stages at most 1.027% (own script) | ir-tiles on signoff-fabric-4 and signoff-tile-5 |
+| Scan shift | every chain shifts | tile 4 chains of 991 and 992 flops on the routed tile; fabric 36 chains shifted on the routed fabric | scan-tile, scan-fabric, 9a988b4 |
 
-Run records are in [runs/](runs/runs.rst).
+Sign-off run names count the full runs of each level. signoff-tile-5 is the
+tile's fifth; the fourth, on the same layout, failed only on rows of
+`signoff/pending` under which nothing failed any more. The fabric's runs are
+named in its record. Run records are in [runs/](runs/runs.rst).
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface and design review in `doc/`.
+- Specification, interface, design review and integration notes in `doc/`.
 - RTL of every unit at full size, one module per file, in `rtl/`, frozen at
-  commit ed85924 (Twite-MCR specification, first section). A later RTL change
-  needs a reason from a report, a review or a failing test.
+  commit ed85924 (Twite-MCR specification, first section).
 - Reference model (`model/twite_ref.py`), case generators and self-checking
-  benches for both levels. `signoff run --only lock,design,bench,coverage`
-  passes at both levels with 100% of lines and branches covered, and the
-  mutant draws pass at both levels in CI (tile 30 of 30 and 20 of 20, fabric
-  28 of 30 and 20 of 20). Both fabric survivors are answered
-  ([runs/fabric_mutants.rst](runs/fabric_mutants.rst)): the fabric bench now
-  fails on the round-robin one, and `make formal-mutants` (in CI) proves the
-  owed-credit one equivalent by k-induction and refutes a control mutant.
-- Murphi models of the credit link, the bridge handshake as built, the escape
-  rule and the allocation pipeline (`make model`); each shipped model passes
-  and each faulty variant fails (Protocol models, `model/README.rst`).
-- Our own four-state simulation (`make xcheck`) and scan shift simulation
-  (`make scan-tile` on the routed tile, four chains of 991 and 992 flops;
-  `make scan-fabric` on the routed fabric, 36 chains).
-- Constraints for the modes `func` and `shift` at both levels;
-  `signoff run --early` passes on the placed tile and on the synthesized
-  fabric.
-- The tile routed to GDS with its views (LEF with the M6 bands open, Liberty
-  at SS and FF, each from its own session), and a full sign-off run of the
-  tile recorded in [runs/signoff_tile_1.rst](runs/signoff_tile_1.rst). Its
-  bench, gatesim, equivalence, crossings, power and IR checks pass.
-- Scan chains are reordered by clock leaf after the tree, at both levels,
-  which cut the tile's hold buffers from about 2,650 to 453
-  ([runs/tile_route_6.rst](runs/tile_route_6.rst)).
-- The fabric routed to GDS on the routed tile's views (fabric-route-4: four
-  passes of detailed routing, 7 violations left) and full sign-off runs of
-  the fabric recorded in [runs/signoff_fabric_1.rst](runs/signoff_fabric_1.rst)
-  and [runs/fabric_route_4.rst](runs/fabric_route_4.rst). Bench, gatesim,
-  mutants, coverage, equivalence, crossings, power, constraints, clocks and
-  electrical pass, and setup passes through the tile's views. The 4.03% drop
-  in the middle channel of fabric-route-3 was a rail without via stacks and
-  is gone; slew and the flat setup miss passed after the repair margins were
-  raised.
-- Our own checks on the routed fabric: per-tile IR (`make ir-tiles`, every
-  tile within 3%, the worst at 2.780%) and flat timing (`make flat-timing`,
-  four sessions, results above).
-- Views of both levels (`make fabric-views`, `make handoff`), written once on
-  fabric-route-3 and tile-route-5, each corner's Liberty from its own session.
+  benches for both levels, with 100% of lines and branches covered and the
+  mutant draws passing at both levels in CI. Both fabric survivors are
+  answered ([runs/fabric_mutants.rst](runs/fabric_mutants.rst)).
+- The power stimuli: the tile's workload inverts every payload bit of every
+  flit on all five inputs and keeps every output busy, and the fabric's virus
+  keeps every connected tile output busy in every cycle of its window with
+  every payload bit inverted; both benches fail on an idle output-cycle or a
+  bit that keeps its value.
+- Murphi models (`make model`), four-state simulation (`make xcheck`) and
+  scan shift simulation at both levels.
+- The tile of record, tile-route-9
+  ([runs/tile_route_9.rst](runs/tile_route_9.rst)): routed to zero by the
+  router's own end condition, ECO stage, SIGNOFF PASS. Its LEF and Liberty at
+  SS, TT and FF are committed in `flow/tile/views`, and sign-off checks that
+  they equal the ones the flow builds.
+- The fabric of record, fabric-route-5
+  ([runs/fabric_route_5.rst](runs/fabric_route_5.rst)): clock trunks built as
+  repeated, mirrored chains (the FF hold miss of fabric-route-4 is gone), a
+  grid strengthened above M6 from a per-layer split of the drop, routed to
+  zero, ECO stage (19 delay cells for hold, 37 nets rerouted in 5 minutes),
+  flat timing passing in every corner and mode.
+- The ECO stage (`make tile-eco`, `make fabric-eco`) changes only the cells it
+  names, keeps every other net's wires and guides, and routes incrementally.
+- Timing exceptions: each counted by endpoints in the specification (Timing
+  budgets, Timing exceptions), and the FIFO word bound narrowed to D pins.
+- `make signoff` runs both levels side by side from the committed tile views.
 
 Open:
 
-- Neither level is clean after routing. Both converge only in the router's
-  fourth pass, which the earlier runs never reached. tile-route-8 ends with
-  118 router violations, 11 LVS shorts and setup 24.6 ps short at SS on input
-  ports ([runs/tile_route_8.rst](runs/tile_route_8.rst)), and needs more passes
-  and its views before it replaces tile-route-5 as the tile of record. The
-  tile of record's routing, DRC, LVS, setup, clock slew and slew misses stand
-  in `signoff/pending`.
-- fabric-route-4 misses hold by 10.4 ps at FF on 7 link inputs into the west
-  bridge, because link_clk reaches the west bridge 74 ps after the east one
-  at FF although both are balanced at SS. Its VDD drop at u_tile0 is 1.809%
-  against signoff's 1.76% for the top, and routing (4 markers), DRC and LVS
-  (1 short) follow from the router's last 7 violations. Each stands in
-  `signoff/pending` ([runs/fabric_route_4.rst](runs/fabric_route_4.rst)).
-- The ECO stage (`make fabric-eco`, `make tile-eco`) has not produced a
-  database: on a copy of fabric-route-4 the router took up every net again
-  beside the existing wires (189,608 violations at 20% of its first pass) and
-  was stopped.
-- The clock pin slew of the tile (66.8 ps at TT against 60 ps on 7 pins in
-  tile-route-8) is not fixed; a smaller leaf diameter did not split the gated
-  leaf it was meant for.
-- `make signoff` has not yet run from a clean checkout in one go, although
-  each of its steps has run on its own.
-- The fabric's own logic is 23,627 cells, over the planned ceiling of 22,000
-  (the sign-off size bar of 1.5 times the plan, 33,000, holds).
+- `make signoff` has not run from a clean checkout in one go. This session
+  built and signed off the two levels one step at a time, with the tile and
+  the fabric routing side by side (3 h 3 min and 2 h 58 min of detailed
+  routing), so a whole run is expected to take about four and a half hours;
+  its time is not yet recorded. The release is judged by such a run.
+- The fabric of record was routed on tile-route-5's abstract, which differs
+  from tile-route-9's only by six small M6 obstruction rectangles in a band;
+  its GDS, timing views and power are tile-route-9's.
+- Two runs' findings are listed as weaknesses, not fixed: the fabric's virus
+  toggles the input header bits (47:40) of a tile 0.749 times a cycle against
+  0.499 in the tile's own power run, so the tile's run bounds a placed tile's
+  port activity in total (about 460 against 367 toggles a cycle) but not at
+  every port group; and with period-2 stimulus the buffer entries' payload
+  flops keep their value in both power runs.
+- The tile's first routing pass still has 10,561 markers, most of them M2
+  end-of-line keep-outs at the cells' pin access; they were read by layer
+  only, and the router clears them in its later passes.
+- The hand-off views (`make handoff`) and the integration notes' clock,
+  timing and IR tables still come from earlier layouts; the fabric's LEF
+  from `make fabric-views` keeps the M6 bands closed.
+- The fabric's own logic is 22,025 cells at sign-off (23,627 at synthesis),
+  around the planned ceiling of 22,000 (the sign-off size bar of 33,000
+  holds).
 - Weakness: a mutant that flips the RTL's scan_out tie would go unnoticed,
   since the benches, which also run on the netlist, only require scan_out to
   be known after reset ([runs/signoff_tile_1.rst](runs/signoff_tile_1.rst)).
@@ -147,9 +137,8 @@ at both levels, the formal check of the owed-credit mutant
 (`make formal-mutants`), the four-state simulation, the tile flow through placement
 with its floorplan, scan and supply check and the scan shift simulation, and
 `signoff run --early` on the placed tile and the synthesized fabric. On a
-clean checkout with an empty HOME it passed in 19.4 minutes at commit
-f104d1d (the commits after it change only documents), and in 21.0 minutes at
-4545d2f beside the fabric's sign-off run.
+clean checkout with an empty HOME it passed in 18.7 minutes at commit
+9a988b4, beside the fabric's ECO and final stages.
 
 Other targets:
 
@@ -163,7 +152,8 @@ Other targets:
 | `make formal-mutants` | formal proof that the owed-credit mutant is equivalent, with its control |
 | `make tile-cts`, `make tile-grt`, `make tile-route`, `make tile-eco`, `make tile-final`, `make tile-views` | the tile's later stages and its views for the fabric |
 | `make fabric-cts`, `make fabric-grt`, `make fabric-route`, `make fabric-eco`, `make fabric-final`, `make fabric-views`, `make fabric-pictures` | the fabric's later stages, its views and its layout picture |
-| `make tile-clock-check`, `make slvt-share`, `make flat-timing`, `make ir-tiles` | skew, SLVT share, flat timing and per-tile IR against the specification |
+| `make tile-clock-check`, `make slvt-share`, `make flat-timing`, `make ir-tiles`, `make port-toggles` | skew, SLVT share, flat timing, per-tile IR against the specification, and the toggle rates at every placed tile's ports against the tile's own power run |
+| `make tile-views-commit` | copies the tile's abstract and Liberty from `make tile-views` into `flow/tile/views` |
 | `make signoff` | both levels to GDS, the sign-off command on each and our own checks (hours, outside CI) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff` |
 
