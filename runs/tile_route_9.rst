@@ -125,7 +125,7 @@ with a 5% margin before timing repair:
    eco: after the repair setup WNS 11.5 ps, TNS 0.0 ps, hold WNS 5.2 ps
 
 The router took the 4 nets through six passes (61, 23, 9, 1, 1, 0), and the
-whole stage took about 8 minutes on seven threads. Every other net kept its
+whole stage took about 8 minutes on six threads. Every other net kept its
 wire and guides.
 
 Sign-off
