@@ -138,7 +138,8 @@ at both levels, the formal check of the owed-credit mutant
 with its floorplan, scan and supply check and the scan shift simulation, and
 `signoff run --early` on the placed tile and the synthesized fabric. On a
 clean checkout with an empty HOME it passed in 18.7 minutes at commit
-9a988b4, beside the fabric's ECO and final stages.
+9a988b4, beside the fabric's ECO and final stages, and in 16.8 minutes at
+cd3b0e4, whose changes since are documents and run records.
 
 Other targets:
 
