@@ -25,7 +25,7 @@ cases: model-selftest
 	$(PYTHON) model/tile_cases.py
 	$(PYTHON) model/fabric_cases.py
 
-# Murphi models of the link, the escape rule and the allocation pipeline (outside CI)
+# Murphi models of the link, the bridge, the escape rule and the allocation pipeline
 model:
 	model/run_models.sh build/model
 
@@ -59,8 +59,8 @@ early-fabric: fabric-synth
 # placed, so each flow step runs in a make of its own. The flow and the mutant
 # draws run side by side.
 check:
-	$(MAKE) model-selftest bench xcheck formal-mutants
-	$(MAKE) -j2 check-flow check-mutants
+	$(MAKE) model-selftest bench bench-sustained xcheck formal-mutants
+	$(MAKE) -j3 check-flow check-mutants model
 
 check-flow:
 	$(MAKE) -j1 tile-check early-tile scan-tile
@@ -98,7 +98,7 @@ signoff-fabric: fabric-final
 fabric-final: tile-final
 
 # Checks on the routed databases, and the checks on both sign-off runs
-LAYOUT_CHECKS = xcheck scan-tile scan-fabric tile-clock-check flat-timing slvt-share
+LAYOUT_CHECKS = xcheck scan-tile scan-fabric tile-clock-check flat-timing slvt-share fabric-power
 SIGNOFF_CHECKS = ir-tiles port-toggles
 
 own-checks:

@@ -317,4 +317,6 @@ Runs
        ``bridge.m`` and ``alloc.m`` took 357 to 503 s. All 15 runs ended as
        required. A fault variant must fail, and "fails as required" in the
        table means that it failed on the check named. The protocol models'
-       notes describe each variant.
+       notes describe each variant. ``make check`` now runs them too, on
+       four threads with the same limit. Beside a routing run all 15 ended as
+       required in 17 minutes, the longest (``bridge_power_up``) in 303 s.

@@ -562,7 +562,15 @@ Power and IR drop
 Power is taken at SS over the window of the fabric bench's power virus in which
 every connected output sends a flit each cycle (524.8 to 2,880.8 ns, 2,356 ns).
 The activity comes from a simulation without cell delays, so glitch power is
-left out.
+left out. The sign-off figure counts each tile at the power of the tile's own
+workload run, which drives all five of its ports at full rate with every
+payload bit inverted from flit to flit. Our flat power script (``make
+fabric-power``) simulates the fabric's routed netlist with the eight tiles'
+routed netlists in place, so every placed tile is timed with the activity that
+it really sees. It runs both the virus and the sustained workload, which is
+the virus traffic at the rated throughput (every connected tile output busy in
+every cycle) with random payloads, so each payload bit changes between
+consecutive flits with a probability of one half.
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +579,7 @@ left out.
    * - Figure
      - Value
      - Run
-   * - fabric at the power virus
+   * - fabric at the power virus, sign-off
      - 99.89 mW
      - signoff-fabric-5
    * - of which the eight tiles, each at its own workload run
@@ -584,23 +592,24 @@ left out.
    * - IR load, 1.25 times the virus
      - 124.9 mW
      - from the above
-   * - one tile at its sustained workload (``tile_tb`` test=workload, every
-       output busy, 204 Gb/s)
-     - 10.24 mW
-     - signoff-tile-6
-   * - fabric at a sustained workload below the virus
-     - not measured
-     -
+   * - fabric at the power virus, tiles flat
+     - 87.34 mW (tiles 8.61 to 8.73 mW each, top's own cells 18.02 mW)
+     - fabric-power-1
+   * - fabric at the sustained workload, tiles flat
+     - 76.07 mW (tiles 7.66 to 7.74 mW each, top's own cells 14.56 mW)
+     - fabric-power-1
 
-The tile's workload drives all five ports of a tile, so it bounds each placed
-copy, which has at most four outputs connected, in its total port activity.
-Note that the fabric's virus toggles a placed tile's input header bits more
-often than the tile's run does (``make port-toggles``, see IR drop in the
-specification). The fabric's power at a lighter sustained load is not given.
-Sign-off counts every tile at the power of the tile's own run in any fabric
-run, so a fabric run at a lighter load would change only the top's own 18 mW,
-and the tile bench has no run at the rated throughput with realistic payloads.
-The chip can take the virus figure as the fabric's upper bound.
+The sustained workload draws 87% of the flat virus figure and 76% of the
+sign-off figure. Of the 11.3 mW between the two flat figures, 7.8 mW fall in
+the tiles (about 1 mW each) and 3.5 mW in the top's own cells, whose bridge
+FIFOs and local stages hold the payloads. In the flat virus each placed tile
+draws less than the tile's own run, which drives all five ports, while a
+placed tile has at most four connected and its south inputs tied off. The
+sign-off figure and the IR load built on it are therefore upper bounds. The
+flat script reads the flow's parasitics of both levels
+(``6_final.spef``) rather than sign-off's extraction, and its top's own
+figure at the virus (18.02 mW) lies within 0.4% of sign-off's. The run is
+recorded under Fabric power with the tiles flat in the run records.
 
 The IR limit is 3% of the supply per rail at 1.25 times the virus power, at
 every instance of every placed tile. It is shared between the tile's own grid
@@ -721,7 +730,5 @@ Note the following when using the views:
 Open items
 ==========
 
-- The fabric's power at a sustained workload below the virus is not
-  measured (see Power and IR drop).
 - Dynamic IR drop and electromigration are not analysed (Twite-MCR static IR
   drop, What the figure rests on).

@@ -1131,7 +1131,9 @@ grant, and that it holds exactly its grant again at rest.
        withholding normal credits), ``stream`` (cluster to cluster latency and
        rate through the local stages), ``link_idle`` (a link layer that is not
        ready while traffic runs toward it), ``ready_pulse`` (a cluster lowers
-       ``ready`` for one cycle) and ``random``
+       ``ready`` for one cycle) and ``random``, and ``sustained`` (the virus
+       traffic with random payloads, run by ``make bench-sustained`` and by
+       the power script, since the sign-off runs are twelve at most)
    * - Murphi ``link.m``
      - credit link with drops, ready handshake and one-sided resets through a
        bridge, with a link layer that may stay down or pulse its ``ready``
@@ -1146,7 +1148,8 @@ grant, and that it holds exactly its grant again at rest.
    * - own scripts
      - scan shift through every chain, four-state (Icarus) simulation of the
        fabric with no control output or tile input unknown after reset, flat
-       timing of the fabric, and the per-tile IR report
+       timing of the fabric, the per-tile IR report, and the fabric's power
+       with the tiles flat at the virus and at the sustained workload
 
 The fabric bench sees only the fabric's ports, so the virus run works out
 which flit each of the 32 connected tile outputs carries in each cycle from
@@ -1183,6 +1186,17 @@ The table reads cannot be seen at the fabric's ports. Every connected tile
 input takes a flit with a new group ID in every cycle, because its flow leaves
 by an output that is busy in every cycle, but the south inputs are tied off,
 so the south read port of each tile stays on entry 0 during the virus.
+
+The ``sustained`` run is the fabric's sustained workload at the rated
+throughput. It sends the virus's flows over the same window, and every
+connected tile output must again be busy in every cycle, but each flit's
+payload is a hash of its source, VC and sequence number. The source and VC
+stand in the top tag bits, and the whole tag is inverted when the hash's top
+bit is set, so each payload bit changes between consecutive flits with a
+probability of one half. An exit recomputes the hash for the next flit of that
+source routed there and compares all 42 low bits. The run fails when an exit's
+mean change fraction over the 40 payload bits lies outside 0.40 to 0.60, or
+one bit's lies outside 0.25 to 0.75.
 
 The tile bench's ``workload`` sends a flit into each of the five inputs in
 every cycle for 1,600 cycles, toward five different outputs that rotate from

@@ -7,6 +7,7 @@ out=${1:-build/model}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 threads=4
+limit=${MODEL_TIME_LIMIT:-1500}
 status=0
 
 # run NAME FILE SWITCH VALUE DEADLOCK EXPECT
@@ -29,7 +30,7 @@ run() {
     cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread || { echo "FAIL $name (cc)"; status=1; return; }
 
     start=$(date +%s)
-    timeout 300 "$out/$name" > "$out/$name.log" 2>&1
+    timeout "$limit" "$out/$name" > "$out/$name.log" 2>&1
     rc=$?
     seconds=$(( $(date +%s) - start ))
     states=$(sed -n 's/^\t*\([0-9]*\) states, .*/\1/p' "$out/$name.log" | tail -n 1)

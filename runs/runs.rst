@@ -273,3 +273,4 @@ Records
 - `Fabric: repeated clock trunks, a stronger grid, ECO <fabric_route_5.rst>`_
 - `Tile routing: where the first pass's M2 markers sit <tile_route_9_first_pass.rst>`_
 - `make signoff from a clean checkout, and the release runs <make_signoff_6dc9059.rst>`_
+- `Fabric power with the tiles flat <fabric_power_1.rst>`_

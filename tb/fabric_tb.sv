@@ -307,6 +307,11 @@ module fabric_tb;
   bit          alternating_tags = 1'b0;
   int unsigned in_order_next [PORTS][PORTS];
 
+  // Sustained flits are matched at the exits in the same way. Their payload is a hash of source, VC and
+  // sequence number, with source and VC in the top tag bits, all inverted when the hash's top bit is set,
+  // so every payload bit changes from flit to flit with probability 1/2.
+  bit          random_payloads = 1'b0;
+
   // Helpers
 
   function automatic string port_name(int p);
@@ -360,11 +365,25 @@ module fabric_tb;
     return {source[3:0], vc[0], spread};
   endfunction
 
+  function automatic logic [34:0] payload_hash(int source, int vc, int seq);
+    logic [63:0] value;
+    value = 64'h9E37_79B9_7F4A_7C15 * 64'({source[3:0], vc[0], seq[15:0]} + 1);
+    value = (value ^ (value >> 33)) * 64'hFF51_AFD7_ED55_8CCD;
+    value = (value ^ (value >> 33)) * 64'hC4CE_B9FE_1A85_EC53;
+    value = value ^ (value >> 33);
+    return value[34:0];
+  endfunction
+
   function automatic logic [47:0] tagged_flit(int source, int group, int vc, int seq);
     logic [38:0] tag;
+    logic [34:0] hash;
     logic inv;
     inv = seq[0];
-    if (alternating_tags)
+    if (random_payloads) begin
+      hash = payload_hash(source, vc, seq);
+      inv = hash[34];
+      tag = {source[3:0], vc[0], hash[33:0]};
+    end else if (alternating_tags)
       tag = alternating_word(source, vc);
     else
       tag = {source[3:0], vc[0], group[5:0], seq[15:0], tag_check(source, vc, group, seq)};
@@ -388,18 +407,19 @@ module fabric_tb;
   endfunction
 
   // A flit with no sent flit left for its exit gets a sequence number past the last one
-  function automatic bit decode_alternating(input logic [47:0] flit, input int exit_port, output int source,
-                                            output int vc, output int group, output int seq);
+  function automatic bit decode_in_order(input logic [47:0] flit, input int exit_port, output int source,
+                                         output int vc, output int group, output int seq);
     logic inv;
     logic [38:0] tag;
     logic [15:0] field;
+    logic [47:0] sent;
     inv = flit[39];
     tag = inv ? ~flit[38:0] : flit[38:0];
     source = int'(tag[38:35]);
     vc = int'(tag[34]);
     group = 0;
     seq = int'(seq_next[source]);
-    if (source >= PORTS || flit[41:40] != {inv, inv} || tag != alternating_word(source, vc))
+    if (source >= PORTS || flit[41:40] != {inv, inv} || (!random_payloads && tag != alternating_word(source, vc)))
       return 1'b0;
 
     for (int q = int'(in_order_next[source][exit_port]); q < int'(seq_next[source]); q++) begin
@@ -410,6 +430,10 @@ module fabric_tb;
         in_order_next[source][exit_port] = q + 1;
         break;
       end
+    end
+    if (random_payloads && seq < int'(seq_next[source])) begin
+      sent = tagged_flit(source, group, vc, seq);
+      return flit[41:0] == sent[41:0];
     end
     return 1'b1;
   endfunction
@@ -530,8 +554,8 @@ module fabric_tb;
       escape_deliveries++;
     if (window_on)
       window_deliveries[exit_port]++;
-    if (alternating_tags)
-      has_tag = decode_alternating(flit, exit_port, source, tag_vc, group, seq);
+    if (alternating_tags || random_payloads)
+      has_tag = decode_in_order(flit, exit_port, source, tag_vc, group, seq);
     else
       has_tag = decode(flit, source, tag_vc, group, seq);
 
@@ -1350,7 +1374,9 @@ module fabric_tb;
 
   // Test bodies
 
-  task automatic test_virus();
+  // The sustained workload is the virus traffic with hashed payloads
+  task automatic test_virus(bit sustained = 1'b0);
+    string name;
     real start_ns;
     real end_ns;
     real busy;
@@ -1360,14 +1386,21 @@ module fabric_tb;
     int pairs [PORTS];
     int fewest [PORTS];
     int fewest_bit [PORTS];
+    int least_bit [PORTS];
+    int most_bit [PORTS];
+    real mean_change [PORTS];
+    real least_change [PORTS];
+    real most_change [PORTS];
     int output_pairs;
     int successive;
     int earlier;
     int later;
 
+    name = sustained ? "sustained" : "virus";
     configure_base("fabric_base_route.hex", 1'b1);
     base_flows(100, 0);
-    alternating_tags = 1'b1;
+    alternating_tags = !sustained;
+    random_payloads = sustained;
     latency_check = 1'b1;
     for (int p = LOCALS; p < PORTS; p++)
       fifo_order[p].delete();
@@ -1414,29 +1447,47 @@ module fabric_tb;
           idle++;
         end
     busy = 100.0 * real'(OUTPUTS * VIRUS_WINDOW - idle) / real'(OUTPUTS * VIRUS_WINDOW);
-    $display("INFO virus idle output-cycles %0d of %0d (%0d outputs, cycles %0d to %0d)", idle,
+    $display("INFO %s idle output-cycles %0d of %0d (%0d outputs, cycles %0d to %0d)", name, idle,
              OUTPUTS * VIRUS_WINDOW, OUTPUTS, virus_first, virus_first + VIRUS_WINDOW - 1);
-    $display("FIGURE virus_busy_pct %0.1f", busy);
-    $display("FIGURE virus_start_ns %0.3f", start_ns);
-    $display("FIGURE virus_end_ns %0.3f", end_ns);
+    $display("FIGURE %s_busy_pct %0.1f", name, busy);
+    $display("FIGURE %s_start_ns %0.3f", name, start_ns);
+    $display("FIGURE %s_end_ns %0.3f", name, end_ns);
 
     // payload changes between consecutive flits at each exit
     for (int p = 0; p < PORTS; p++) begin
       pairs[p] = int'(window_deliveries[p]) - 1;
       fewest[p] = pairs[p];
       fewest_bit[p] = -1;
-      for (int b = 0; b < 40; b++)
+      least_bit[p] = 0;
+      most_bit[p] = 0;
+      mean_change[p] = 0.0;
+      for (int b = 0; b < 40; b++) begin
         if (payload_changes[p][b] < fewest[p]) begin
           fewest[p] = payload_changes[p][b];
           fewest_bit[p] = b;
         end
-      $display("INFO virus %s payload toggles: %0d flits, every bit changed on at least %0d of %0d flit pairs%s",
-               port_name(p), window_deliveries[p], fewest[p], pairs[p],
-               (fewest_bit[p] < 0) ? "" : $sformatf(" (bit %0d fewest)", fewest_bit[p]));
+        if (payload_changes[p][b] < payload_changes[p][least_bit[p]])
+          least_bit[p] = b;
+        if (payload_changes[p][b] > payload_changes[p][most_bit[p]])
+          most_bit[p] = b;
+        if (pairs[p] > 0)
+          mean_change[p] += real'(payload_changes[p][b]) / real'(40 * pairs[p]);
+      end
+      least_change[p] = (pairs[p] > 0) ? real'(payload_changes[p][least_bit[p]]) / real'(pairs[p]) : 0.0;
+      most_change[p] = (pairs[p] > 0) ? real'(payload_changes[p][most_bit[p]]) / real'(pairs[p]) : 0.0;
+      if (sustained)
+        $display("INFO sustained %s payload changes: %0d flits, mean change fraction %0.3f, %s",
+                 port_name(p), window_deliveries[p], mean_change[p],
+                 $sformatf("bits %0.3f (bit %0d) to %0.3f (bit %0d)", least_change[p], least_bit[p], most_change[p],
+                           most_bit[p]));
+      else
+        $display("INFO virus %s payload toggles: %0d flits, every bit changed on at least %0d of %0d flit pairs%s",
+                 port_name(p), window_deliveries[p], fewest[p], pairs[p],
+                 (fewest_bit[p] < 0) ? "" : $sformatf(" (bit %0d fewest)", fewest_bit[p]));
     end
 
-    // Tile outputs: consecutive cycles must carry consecutive flits of one flow, whose payloads the exits show
-    // to be inverses
+    // Tile outputs: consecutive cycles must carry consecutive flits of one flow, whose virus payloads the exits
+    // show to be inverses
     output_pairs = 0;
     successive = 0;
     for (int out = 0; out < OUTPUTS; out++)
@@ -1449,22 +1500,31 @@ module fabric_tb;
         if (later == earlier + 1 && record[earlier / SEQS][earlier % SEQS][6] == record[later / SEQS][later % SEQS][6])
           successive++;
       end
-    $display("INFO virus tile outputs: next flit of the same flow in %0d of %0d consecutive output-cycle pairs",
-             successive, output_pairs);
+    $display("INFO %s tile outputs: next flit of the same flow in %0d of %0d consecutive output-cycle pairs",
+             name, successive, output_pairs);
 
     if (idle > 0)
-      fail($sformatf("virus: %s idle in cycle %0d, %0d idle output-cycles in the window", output_name(first_out),
+      fail($sformatf("%s: %s idle in cycle %0d, %0d idle output-cycles in the window", name, output_name(first_out),
                      first_cycle, idle));
     for (int p = 0; p < PORTS; p++) begin
       if (pairs[p] < 1)
-        fail($sformatf("virus: %s delivered %0d flits in the window, too few to judge its payload toggles",
+        fail($sformatf("%s: %s delivered %0d flits in the window, too few to judge its payload toggles", name,
                        port_name(p), window_deliveries[p]));
-      if (fewest[p] < pairs[p])
+      if (!sustained && fewest[p] < pairs[p])
         fail($sformatf("virus: %s payload bit %0d changed on %0d of %0d consecutive flit pairs", port_name(p),
                        fewest_bit[p], fewest[p], pairs[p]));
+      if (sustained && (mean_change[p] < 0.40 || mean_change[p] > 0.60))
+        fail($sformatf("sustained: %s payload bits changed in a mean %0.3f of flit pairs, 0.40 to 0.60 expected",
+                       port_name(p), mean_change[p]));
+      if (sustained && least_change[p] < 0.25)
+        fail($sformatf("sustained: %s payload bit %0d changed in %0.3f of flit pairs, 0.25 to 0.75 expected",
+                       port_name(p), least_bit[p], least_change[p]));
+      if (sustained && most_change[p] > 0.75)
+        fail($sformatf("sustained: %s payload bit %0d changed in %0.3f of flit pairs, 0.25 to 0.75 expected",
+                       port_name(p), most_bit[p], most_change[p]));
     end
     if (successive < output_pairs)
-      fail($sformatf("virus: %0d consecutive tile output-cycle pairs do not carry consecutive flits of one flow",
+      fail($sformatf("%s: %0d consecutive tile output-cycle pairs do not carry consecutive flits of one flow", name,
                      output_pairs - successive));
   endtask
 
@@ -2100,6 +2160,7 @@ module fabric_tb;
     virus_watch = 1'b0;
     virus_first = 0;
     alternating_tags = 1'b0;
+    random_payloads = 1'b0;
     window_on = 1'b0;
     clk_rises = 0;
     fifo_read.delete();
@@ -2178,7 +2239,7 @@ module fabric_tb;
     end
 
     case (test_name)
-      "virus": limit_ns = 40000.0;
+      "virus", "sustained": limit_ns = 40000.0;
       "stream": rx_cap[1][0] = 6;
       "link_idle": begin
         force_low[8] = 1'b1;
@@ -2229,6 +2290,7 @@ module fabric_tb;
 
     case (test_name)
       "virus": test_virus();
+      "sustained": test_virus(1'b1);
       "stream": test_stream();
       "ready_pulse": test_ready_pulse();
       "link_idle": test_link_idle();

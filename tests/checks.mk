@@ -77,3 +77,26 @@ ir-report:
 .PHONY: port-toggles
 port-toggles:
 	$(PYTHON) tests/power/port_toggles.py --fabric build/signoff/fabric --tile build/signoff/tile
+
+# The fabric bench's sustained workload on the RTL. The sign-off runs leave
+# it out, since their list of runs is full.
+SUSTAINED_WORK = $(CHECKS_WORK)/bench_sustained
+FABRIC_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/fabric.json'))['files']))")
+FABRIC_PERIOD_NS = $(shell $(PYTHON) -c "import json; print(json.load(open('designs/fabric.json'))['clocks'][0]['period_ns'])")
+.PHONY: bench-sustained
+bench-sustained:
+	mkdir -p $(SUSTAINED_WORK)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module fabric_tb -Mdir $(SUSTAINED_WORK)/obj \
+	  tests/xcheck/icg_model.v $(FABRIC_RTL) tb/fabric_tb.sv -o fabric_tb > $(SUSTAINED_WORK)/build.log 2>&1 \
+	  || { tail -n 20 $(SUSTAINED_WORK)/build.log; exit 1; }
+	$(SUSTAINED_WORK)/obj/fabric_tb +test=sustained +period_ns=$(FABRIC_PERIOD_NS) > $(SUSTAINED_WORK)/run.log 2>&1; \
+	grep -E '^(INFO|FIGURE|BENCH)' $(SUSTAINED_WORK)/run.log; \
+	grep -v '^- ' $(SUSTAINED_WORK)/run.log | tail -n 1 | grep -qx 'BENCH PASS'
+
+# Fabric power with the tiles flat, at the power virus and at the sustained
+# workload, from simulations of the routed netlists
+FABRIC_POWER_JOBS ?= 8
+.PHONY: fabric-power
+fabric-power:
+	tests/power/run_flat_power.sh -f $(FLAT_FABRIC).v -t $(FLAT_TILE).v -F $(FLAT_FABRIC).spef -T $(FLAT_TILE).spef \
+	  -w $(CHECKS_WORK)/fabric_power -j $(FABRIC_POWER_JOBS) virus sustained

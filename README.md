@@ -34,8 +34,11 @@ The commits after 6dc9059 change documents and run records, add a report
 of the fabric's pins (`make fabric-pin-report`) and a GDS window comparison
 that no build step uses, add the reference model's self-test to `make
 check`, and run each level's final stage only when its inputs change, so
-that a later make does not stream a signed-off GDS again. The RTL is frozen
-at commit ed85924.
+that a later make does not stream a signed-off GDS again. They also add the
+fabric bench's sustained workload, which the sign-off runs leave out, the
+flat power script, and the Murphi models to `make check`. The bench's twelve
+sign-off runs, rerun on the RTL after that change, print the same lines as
+in the release's sign-off run. The RTL is frozen at commit ed85924.
 
 ## Targets and results
 
@@ -87,9 +90,16 @@ Closed:
   flit on all five inputs and keeps every output busy, and the fabric's virus
   keeps every connected tile output busy in every cycle of its window with
   every payload bit inverted. Both benches fail on an idle output-cycle or a
-  bit that keeps its value.
-- Murphi models (`make model`), four-state simulation (`make xcheck`) and
-  scan shift simulation at both levels.
+  bit that keeps its value. The fabric bench's sustained workload runs the
+  virus traffic at the rated throughput with random payloads.
+- The fabric's power with every tile flat, from simulations of the routed
+  netlists (`make fabric-power`, run fabric-power-1 on the layouts of the
+  make signoff run at 6dc9059): 87.34 mW at the virus, each placed tile
+  drawing 8.61 to 8.73 mW against its own run's 10.24 mW, and 76.07 mW at the
+  sustained workload ([doc/integration.rst](doc/integration.rst), Power and
+  IR drop).
+- Murphi models (`make model`, part of `make check`), four-state simulation
+  (`make xcheck`) and scan shift simulation at both levels.
 - The tile's LEF and Liberty at SS, TT and FF are committed in
   `flow/tile/views`, and sign-off checks that they equal the ones the flow
   builds. The fabric starts from them while the tile builds.
@@ -109,9 +119,6 @@ Open:
   whole. The guard was tried on a copy of the release's build folders
   ([runs/make_signoff_6dc9059.rst](runs/make_signoff_6dc9059.rst), Release
   runs).
-- The fabric's power at a sustained workload below the virus is not
-  measured. Sign-off measures the fabric only at the virus, and the tile at
-  its own workload run (10.24 mW), which keeps every output busy.
 - The tile's power run bounds a placed tile's port activity in the fabric's
   virus in total (about 460 against 367 toggles a cycle), not at every port
   group: the virus toggles a tile's input header bits (47:40) 0.749 times a
@@ -128,8 +135,6 @@ Open:
   structural (S1, R3), ready_pulse covers the local ports only (S5), and the
   fabric floorplan check has no test with an undriven input (R8). The list
   and the reasons are in the design review.
-- The Murphi models run outside CI. Three of them (bridge, bridge_power_up,
-  alloc) take 6 to 8.4 minutes each on one thread.
 - The fabric's own logic is 22,025 cells at sign-off (23,627 at synthesis),
   just above the planned 22,000 (the sign-off size bar of 33,000 holds).
 - Dynamic IR drop and electromigration are not analysed, and glitch power is
@@ -151,10 +156,11 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the reference model's self-test, `signoff run --only
 lock,design,bench,coverage` and the mutant draw
-at both levels, the formal check of the owed-credit mutant
-(`make formal-mutants`), the four-state simulation, the tile flow through placement
-with its floorplan, scan and supply check and the scan shift simulation, and
-`signoff run --early` on the placed tile and the synthesized fabric. On a
+at both levels, the fabric bench's sustained workload on the RTL, the formal
+check of the owed-credit mutant (`make formal-mutants`), the four-state
+simulation, the tile flow through placement with its floorplan, scan and
+supply check and the scan shift simulation, `signoff run --early` on the
+placed tile and the synthesized fabric, and the Murphi models. On a
 clean checkout with an empty HOME it passed in 11 minutes at commit
 6dc9059, at nice 19 beside the first stages of the release's `make signoff`.
 
@@ -163,7 +169,9 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make cases` | regenerates the bench case files in `tests/cases/` from the reference model |
-| `make model` | runs the Murphi models (outside CI) |
+| `make model` | runs the Murphi models (also part of `make check`) |
+| `make bench-sustained` | runs the fabric bench's sustained workload on the RTL (also part of `make check`) |
+| `make fabric-power` | the fabric's power with the tiles flat, at the virus and at the sustained workload, from simulations of the routed netlists (part of `make signoff`) |
 | `make tile-place`, `make fabric-place` | runs a level's flow through placement |
 | `make tile-check`, `make fabric-check` | holds a placed level to its floorplan and scan targets |
 | `make xcheck`, `make scan-tile`, `make scan-fabric` | four-state simulation and scan shift simulation |
