@@ -718,7 +718,9 @@ Note the following when using the views:
 - In the release, ``make handoff`` streamed both GDS files again from the
   signed-off databases. The files handed over are these second streams,
   which the release runs release-tile-2 and release-fabric-2 judged. The
-  final stages now stream a GDS only when their inputs change.
+  final stages now stream a GDS only when their inputs change, and in a
+  second ``make signoff`` (commit 22b15f4) the hand-off kept the streams
+  that sign-off read.
 - The fabric is placed and routed against the tile views that were current
   when its flow started. The manifest says whether those equal the tile views
   handed over. Where they differ, the fabric's Liberty and its sign-off rest

@@ -302,7 +302,8 @@ copy of both build folders. Without a checksum file each target ran
 ``fabric-final`` printed that the final stage is up to date and left both
 GDS files as they were (SHA-1 46627fd6 and 837d851e before and after), and
 after a comment was added to ``flow/tile/rc.tcl`` the tile's stage ran again.
-That change has not yet had a whole ``make signoff`` of its own.
+A whole ``make signoff`` at commit 22b15f4 then kept both GDS files too (see
+make signoff with the final stages guarded).
 
 Against the earlier layouts
 ===========================

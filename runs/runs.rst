@@ -252,6 +252,28 @@ macros. A dash means the stage does not give the figure.
      - 0
      - 0 (router); 0 (signoff drc)
      - 5,846.8
+   * - tile-route-11
+     - 22b15f4
+     - tile
+     - GDS, in ``make signoff`` from a clean checkout with the final stages
+       guarded; routed database equal to tile-route-10's
+     - \+0.0115 (signoff)
+     - 0
+     - \+0.0052 (signoff, FF)
+     - 0
+     - 0 (router); 0 (signoff drc)
+     - 3,740.6
+   * - fabric-route-7
+     - 22b15f4
+     - fabric
+     - GDS, in the same ``make signoff``; routed database equal to
+       fabric-route-6's
+     - \+0.037 (signoff)
+     - 0
+     - \+0.006 (signoff, FF)
+     - 0
+     - 0 (router); 0 (signoff drc)
+     - 5,846.8
 
 Records
 =======
@@ -273,4 +295,5 @@ Records
 - `Fabric: repeated clock trunks, a stronger grid, ECO <fabric_route_5.rst>`_
 - `Tile routing: where the first pass's M2 markers sit <tile_route_9_first_pass.rst>`_
 - `make signoff from a clean checkout, and the release runs <make_signoff_6dc9059.rst>`_
+- `make signoff with the final stages guarded <make_signoff_22b15f4.rst>`_
 - `Fabric power with the tiles flat <fabric_power_1.rst>`_

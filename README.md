@@ -30,6 +30,10 @@ release runs were repeated on the new streams, which are the files handed
 over. The run is recorded in
 [runs/make_signoff_6dc9059.rst](runs/make_signoff_6dc9059.rst).
 
+A second `make signoff` from a clean checkout of 22b15f4, with the final
+stages guarded, rebuilt the same layouts and passed the release runs at the
+first attempt (release-tile-3, release-fabric-3).
+
 The commits after 6dc9059 change documents and run records, add a report
 of the fabric's pins (`make fabric-pin-report`) and a GDS window comparison
 that no build step uses, add the reference model's self-test to `make
@@ -42,7 +46,8 @@ in the release's sign-off run. The RTL is frozen at commit ed85924.
 
 ## Targets and results
 
-Every figure comes from the make signoff run at commit 6dc9059.
+Every figure comes from the make signoff run at commit 6dc9059. The run at
+22b15f4 gave the same figures.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -77,6 +82,12 @@ Closed:
 
 - Both levels signed off by one `make signoff` from a clean checkout, and the
   release runs, as above.
+- `make signoff` with the final stages guarded by checksums, from a clean
+  checkout of 22b15f4 (164 minutes): the same routed databases and netlists
+  as at 6dc9059, every sign-off figure and own-check line equal, both GDS
+  files left as the sign-off runs read them, and both release runs
+  (release-tile-3, release-fabric-3) passed at the first attempt
+  ([runs/make_signoff_22b15f4.rst](runs/make_signoff_22b15f4.rst)).
 - Specification, interface, design review, integration notes and the IR drop
   document in `doc/`. The design review gives every R and S case with the
   test or run that covers it and its result.
@@ -113,18 +124,18 @@ Closed:
   at SS, TT and FF, netlists, SPEF and SDC of both levels, each read back by
   a tool that uses it, with a manifest of checksums.
 
-Open:
+Open: nothing on the hand-off and release list. These limits and weaknesses
+are known:
 
-- `make signoff` with the final stages guarded by checksums has not run
-  whole. The guard was tried on a copy of the release's build folders
-  ([runs/make_signoff_6dc9059.rst](runs/make_signoff_6dc9059.rst), Release
-  runs).
 - The tile's power run bounds a placed tile's port activity in the fabric's
   virus in total (about 460 against 367 toggles a cycle), not at every port
   group: the virus toggles a tile's input header bits (47:40) 0.749 times a
-  cycle against 0.499 in the tile's run (`make port-toggles`). With period-2
-  stimulus the buffer entries' payload flops keep their value in both power
-  runs.
+  cycle against 0.499 in the tile's run (`make port-toggles`). In power the
+  bound holds: with the tiles flat, each placed tile draws 8.61 to 8.73 mW
+  in the fabric's virus against its own run's 10.24 mW (fabric-power-1).
+  With period-2 stimulus the buffer entries' payload flops keep their value
+  in both power runs. The sustained workload, whose payloads are random,
+  draws less than the virus (76.07 against 87.34 mW flat).
 - A mutant that flips the RTL's scan_out tie would go unnoticed, since the
   benches, which also run on the netlist, only require scan_out to be known
   after reset ([runs/signoff_tile_1.rst](runs/signoff_tile_1.rst)).
@@ -161,8 +172,9 @@ check of the owed-credit mutant (`make formal-mutants`), the four-state
 simulation, the tile flow through placement with its floorplan, scan and
 supply check and the scan shift simulation, `signoff run --early` on the
 placed tile and the synthesized fabric, and the Murphi models. On a
-clean checkout with an empty HOME it passed in 11 minutes at commit
-6dc9059, at nice 19 beside the first stages of the release's `make signoff`.
+clean checkout with an empty HOME it passed in 26 minutes at commit
+a1b75c1, the first with the Murphi models, at nice 19 beside two
+`signoff run --release` runs.
 
 Other targets:
 
