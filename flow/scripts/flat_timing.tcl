@@ -77,12 +77,6 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 puts [format "flat timing: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup $tns $hold]
 
-# Worst path of each class across the hierarchy, at the slow corner
-if {$mode eq "func" && $corner eq "SS"} {
-  set ::env(PATH_CLASS_LEVEL) flat
-  source [file join [file dirname [info script]] path_classes.tcl]
-}
-
 # Clock arrivals at every register, tiles included
 # A register whose clock gate is held shut by a constant in this mode (for
 # example behind a tile input that the fabric ties off) gets no clock edge:
@@ -123,6 +117,16 @@ foreach clock [get_clocks *] {
   puts [format "flat clock %s: %d registers, late arrival %.1f / %.1f / %.1f ps (min / mean / max), skew %.1f ps, early min %.1f ps" \
     $name $count $low $mean $high $skew $early_low]
   if {$skew > $skew_limit} { lappend failed [format "%s skew %.1f ps over %.1f ps" $name $skew $skew_limit] }
+}
+
+# Worst path of each class across the hierarchy, at the slow corner. This
+# comes after the clock arrivals: once find_timing_paths had run with -from,
+# -to and -through, the registers behind a clock gate held shut read a clock
+# arrival of 0 instead of none, and the spread at SS took in 2,304 of them
+# (626.6 ps of skew on the layouts at commit 0a13767).
+if {$mode eq "func" && $corner eq "SS"} {
+  set ::env(PATH_CLASS_LEVEL) flat
+  source [file join [file dirname [info script]] path_classes.tcl]
 }
 
 if {$setup < 0} { lappend failed [format "setup WNS %.1f ps" $setup] }

@@ -154,7 +154,14 @@ switch -- $path_class_level {
       }
       set tile_outputs [path_class_some $tile_outputs]
       set tile_inputs [path_class_some $tile_inputs]
-      path_class_report tile_to_tile {} {} [list $tile_outputs $tile_inputs]
+      # A tile's output pin and the next tile's input pin lie on one net, and
+      # two -through lists met on one wire matched no path (the first flat
+      # runs printed "no path"), so the class ends at the tiles' registers.
+      set tile_data_pins {}
+      foreach pin [all_registers -data_pins] {
+        if {[string match u_tile* [get_full_name $pin]]} { lappend tile_data_pins $pin }
+      }
+      path_class_report tile_to_tile {} [path_class_some $tile_data_pins] [list $tile_outputs]
       path_class_report into_tiles {} {} [list $tile_inputs]
       path_class_report out_of_tiles {} {} [list $tile_outputs]
     }
