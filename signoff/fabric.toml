@@ -89,6 +89,10 @@ name = "twite_tile"
 lef = "$fabric_work/tile_abstract/twite_tile.lef"
 gds = "$tile_work/results/asap7/tile/base/6_final.gds"
 lib = { slow = "$fabric_work/tile_abstract/twite_tile_WC.lib", typical = "$fabric_work/tile_abstract/twite_tile_TC.lib", fast = "$fabric_work/tile_abstract/twite_tile_BC.lib" }
+# The tile's run at the same grade. Without it the check took the newest tile
+# run on the same GDS, which make signoff now makes at 1.0 GHz (tile_1ghz):
+# the run at commit 0a13767 read that run's verdict and its 11.98 mW a tile.
+report = "build/signoff/tile/report.json"
 
 # Clock-domain crossings of the link bridges (doc/spec.rst, Link bridges)
 
