@@ -85,8 +85,19 @@ export HOLD_SLACK_MARGIN = 8
 # Setup and slew margins: the first sign-off of tile-route-5 read setup
 # -18.2 ps (rst_n into output registers) and 26 slew pins at 0.328 ns, where
 # the flow had met both at global route.
-export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
+# The 1.0 GHz build aims repair 30 ps beyond zero: tile-route-12, the first
+# build at 1.000 ns, read 18.6 ps less setup after detailed routing than at
+# global route, and 64 ps more wire on its arrival class (138 ps against 74).
+# Its ECO then mends setup by swapping Vt in place (TILE_ECO_VT_SWAP, eco.tcl).
+# The build of record at 1176 ps keeps release 1.0's settings.
+ifeq ($(CLK_PERIOD_PS),1000)
+export SETUP_SLACK_MARGIN = 30
+export TILE_ECO_VT_SWAP ?= 1
+else
+export SETUP_SLACK_MARGIN = 10
+export TILE_ECO_VT_SWAP ?= 0
+endif
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/pre_grt.tcl

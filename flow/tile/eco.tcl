@@ -56,6 +56,10 @@ if {$setup_before >= 0.0 && $hold_before >= $hold_floor && $slew_before == 0} {
 file copy -force $results/5_2_route.odb $results/5_2_route_pre_eco.odb
 
 # Pins and places of every net, and every cell's master, before the repair
+# With TILE_ECO_VT_SWAP a cell that only changed its Vt keeps its key, since
+# the Vt twins of a cell have the same pins and obstructions.
+set ::vt_swap [expr {[info exists ::env(TILE_ECO_VT_SWAP)] && $::env(TILE_ECO_VT_SWAP)}]
+set ::vt_swap_target [expr {[info exists ::env(TILE_ECO_VT_SWAP_TARGET)] ? $::env(TILE_ECO_VT_SWAP_TARGET) : 5.0}]
 proc net_keys {block} {
   set keys [dict create]
   foreach net [$block getNets] {
@@ -63,7 +67,11 @@ proc net_keys {block} {
     set key {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend key "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+      set master [[$inst getMaster] getName]
+      if {$::vt_swap} {
+        regsub {_ASAP7_75t_(L|R|SL)$} $master {} master
+      }
+      lappend key "[$inst getName]/[[$iterm getMTerm] getName] $master [$inst getLocation]"
     }
     dict set keys [$net getName] [lsort $key]
   }
@@ -95,7 +103,29 @@ set ::env(HOLD_SLACK_MARGIN) $hold_floor
 set ::env(SLEW_MARGIN) 5
 set ::env(CAP_MARGIN) 5
 repair_design_helper
-repair_timing_helper
+if {$::vt_swap} {
+  # The 1.0 GHz build (TILE_ECO_VT_SWAP = 1). In tile-route-12 the stock
+  # setup repair after the slew repair took setup from -14.7 to -32.7 ps, so
+  # setup is mended here by Vt alone: combinational cells on the failing paths
+  # go from LVT to their SLVT twins, whose layouts differ only in the implant
+  # layers, so no wire moves. The stock repair runs only if that is not
+  # enough, and hold is repaired after it.
+  puts [format "eco: after the slew repair setup WNS %.1f ps, %d slew misses" \
+    [worst_slack -max] [sta::max_slew_violation_count]]
+  source [file join [file dirname [info script]] vt_swap.tcl]
+  vt_swap_setup $::vt_swap_target 20
+  if {[worst_slack -max] < 0.0} {
+    repair_timing_helper -setup
+  }
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing_helper -hold
+  set_dont_use $delay_cells
+  puts [format "eco: after the setup and hold repair setup WNS %.1f ps, hold WNS %.1f ps" \
+    [worst_slack -max] [worst_slack -min]]
+} else {
+  repair_timing_helper
+}
 
 # Legalize the new and resized cells only
 set locked {}
