@@ -301,9 +301,10 @@ result. The runs are described below the table.
        240.
      - Goals of the tile_1ghz sign-off run, with ``bench_router_gbps`` and
        ``period_ns`` from the same run.
-     - In CI the tile_1ghz bench prints ``router_gbps`` 204, which the formula
-       turns into 240.0 Gb/s. The goal is met only once the grade closes, and
-       no full tile_1ghz run has passed yet.
+     - The tile_1ghz runs of the run of record (signoff-tile_1ghz-1 and -2,
+       runs/make_signoff_0a13767.rst) print ``router_gbps`` 204 at a period
+       of 1.0 ns, which the formula turns into 240.0 Gb/s, and the goals check
+       passes. The level as a whole is OPEN on its setup slack.
    * - G2
      - The 850 MHz port split charges the 35 ps setup uncertainty on both
        halves of a tile-to-tile path. At 1.0 ns the worst output (250.2 ps in
@@ -316,10 +317,13 @@ result. The runs are described below the table.
      - Timing of the tile_1ghz sign-off run with the new split, and flat
        timing of the fabric at 1.0 ns, setup at SS in both modes
        (``make flat-timing``).
-     - Open. tile-route-12, built with the new split, reads tile_1ghz setup
-       -32.1 ps (the arrival class, routed wire twice its estimate). The
-       fabric has not been routed at 1.0 ns, so flat timing at 1.0 ns has
-       not run.
+     - Open. Flat timing at 1.0 ns on the layout of record (built at 1176 ps)
+       gives tile to tile through the channel +60.1 ps with the split, while
+       signoff-tile_1ghz-2 reads the tile's outputs -11.5 ps (``east_ready``
+       to ``south_ready``) and its setup -164.5 ps inside the tile. The tiles
+       built at 1.0 ns met every path class at global route (tile-route-12,
+       tile-grt-1ghz-2); tile-route-12 read -32.1 ps at sign-off on the
+       arrival class. No fabric has been built on a 1.0 GHz tile.
    * - G3
      - The plan asked about 15% from every path class, but the local stages
        keep their 470 ps port delays and lose 26% (671 to 495 ps). The cones
@@ -334,8 +338,10 @@ result. The runs are described below the table.
        fabric_1ghz sign-off run).
      - First placement +87.6 ps (ideal clocks), after the clock tree +11.6 ps
        with hold -41.2 ps at FF, global route +19.5 ps with hold +9.5 ps
-       after the short-branch hold repair (fabric-grt-1ghz-2). No sign-off
-       figure yet.
+       after the short-branch hold repair (fabric-grt-1ghz-2). At sign-off on
+       the layout of record, which was built at 1176 ps: -112.9 ps
+       (``local0_in_vc`` into a local stage register, signoff-fabric_1ghz-2)
+       and -139.1 ps flat at SS (make signoff at 0a13767). Open.
 
 Runs
 ====
@@ -359,6 +365,14 @@ Runs
      - Sign-off run of record of the fabric (fabric-route-6), SIGNOFF PASS,
        from the same ``make signoff``, with the same checks for every
        ``fabric_tb`` test.
+   * - signoff-tile-9, signoff-fabric-8
+     - Sign-off runs of record of release 1.1 at 850 MHz, SIGNOFF PASS, on the
+       layouts of ``make signoff`` at commit 0a13767 (tile-route-13,
+       fabric-route-8), run at 6503886 (runs/make_signoff_0a13767.rst). Every
+       figure equals signoff-tile-6's and signoff-fabric-5's.
+   * - signoff-tile_1ghz-2, signoff-fabric_1ghz-2
+     - The same layouts judged at 1.0 GHz in the same run, SIGNOFF OPEN on
+       setup slack (and, at the fabric, on the tile's level).
    * - models
      - The Murphi models run by ``model/run_models.sh``, the script of
        ``make model``, on 2026-12-21 on one thread instead of its four, with

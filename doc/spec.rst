@@ -926,11 +926,13 @@ target holds unchanged at the new grade, including the port budgets in ns
 (local 470 ps, link 450 ps), the hop latency of 2 cycles and the one-cycle
 allocation loop, so the grade comes from the logic within each stage, the Vt
 mix, sizing and placement. The constraints take the grade's period from the
-variable ``CLK_PERIOD_PS`` (1176 when it is not set). The build of record is
-still release 1.0's at 1176 ps, and a build for the grade sets 1000 (with
-``FABRIC_HOLD_BRANCHES=1`` at the fabric). The grade is not closed: the first
-attempt and what limits it are in the run records (Speed grade 1.0 GHz:
-re-timing and global-route trials).
+variable ``CLK_PERIOD_PS`` (1176 when it is not set). The build of record
+(release 1.1) is built at 1176 ps, as release 1.0's was, and a build for the
+grade sets 1000 (with ``FABRIC_HOLD_BRANCHES=1`` at the fabric), which also
+selects the tile's 1.0 GHz repair margin and ECO (Vt and sizing, below). The
+grade is not closed after three attempts; the attempts and what limits them
+are in the run records (Speed grade 1.0 GHz: re-timing and global-route
+trials).
 
 Each output still sends one flit per cycle, so a router moves 5 x 48 bits x
 1.0 GHz = 240 Gb/s. The tile bench counts flits per cycle on a fixed 0.85 GHz
@@ -1083,6 +1085,19 @@ arrival path (the read port's multiplexers and the drop decision), its reset
 tree and table write decode, and at the fabric the local stage cones from
 ``cluster_peer_ready`` and ``cluster_in_valid`` into the clock-gate enables
 and the 4-bit credit counters. The flops and the clock buffers stay LVT.
+
+The tile's 1.0 GHz build repairs setup 30 ps beyond zero (10 ps at 1176 ps),
+which the first build at 1.0 ns showed to be lost between global route and
+sign-off. Its ECO on the routed tile then mends setup by Vt alone: every
+combinational cell on a path below 5 ps goes from LVT to its SLVT twin by
+``swapMaster`` (``flow/tile/vt_swap.tcl``), since the twins differ only in
+their implant layers and no wire or cell has to move; hold at FF is repaired
+after it with delay cells. On the global-route database of that build one
+round of the swap put 849 cells on 290 paths to SLVT, took setup from +28.2
+to +45.3 ps at a target of 45 ps, took hold at FF from +8.2 to -10.2 ps
+before its repair, and left SLVT at 4.0% of the tile's cells, far within
+35%. The share at the fabric stays as measured (11.7% on the layout of
+record).
 
 Test
 ====

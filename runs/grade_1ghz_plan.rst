@@ -215,6 +215,168 @@ Next attempts: the ECO's slew repair must not trade setup on the arrival
 path, and the table read ports need placing against the input pins so that
 the routed wire keeps to its estimate.
 
+Attempt 2: repair margin and Vt in the ECO
+==========================================
+
+Cause taken from attempt 1: the routed arrival wire came out about 64 ps
+longer than its global-route estimate, and the ECO's stock setup repair after
+its slew repair lost 18 ps. The 1.0 GHz build (``CLK_PERIOD_PS=1000``, tile
+config) therefore aims its repair 30 ps beyond zero (``SETUP_SLACK_MARGIN``
+30, against 10 at 1176 ps), and its ECO mends setup by Vt alone
+(``TILE_ECO_VT_SWAP``, ``flow/tile/vt_swap.tcl``): each combinational cell on
+a failing path goes from LVT to its SLVT twin, whose layout differs only in
+its implant layers, so no wire or cell moves. The stock repair runs only if
+that is not enough. The 1176 ps build keeps release 1.0's settings.
+
+Run tile-grt-1ghz-2 is this build to global route (7 threads; the same
+figures came out on 4 threads). No overflow (49.6% of the reduced capacity),
+and every class met with room:
+
+::
+
+   tile-grt-1ghz-2, 1.000 ns, global route
+   path class arrival      slack    23.7 ps, 13 cells  526.4 ps, wire  77.3 ps, north_in_flit[42] -> g_input[0].u_input_port.g_vc[0].head_pending_q[3]$_SDFF_PN0_/D
+   path class arrival_ctl  slack    25.1 ps, 10 cells  552.2 ps, wire  52.6 ps, rst_n -> g_output[2].u_output_port.out_flit[28]$_SDFF_PN0_/D
+   path class allocation   slack    56.6 ps, 12 cells  596.9 ps, wire  50.4 ps, u_switch_allocator.write_priority_q[0]$_SDFFE_PN1P_/QN -> u_group_table.g_entry[12].g_used.u_next_gate.u_icg/ENA
+   path class register     slack    30.3 ps, 13 cells  633.1 ps, wire  51.1 ps, g_input[1].u_input_port.g_vc[1].read_q$_SDFF_PN0_/QN -> u_group_table.g_entry[6].g_used.u_next_gate.u_icg/ENA
+   path class output       slack    39.1 ps,  4 cells  113.7 ps, wire   7.5 ps, east_ready$_SDFF_PN0_/QN -> south_ready
+
+The Vt swap was tried once on this database before the ECO used it: with
+global-route parasitics, a target of 45 ps and one round, it put 849 cells
+on 290 paths to SLVT and took setup from +28.2 to +45.3 ps, while hold at FF
+went from +8.2 to -10.2 ps before any hold repair. SLVT would then be 1,085
+of 27,261 cells (4.0%). So the swap pays for itself in setup, and the ECO's
+hold pass runs after it.
+
+The worst arrival path shows where its wire goes. The flit's group field
+(bits 42 to 47) addresses the shared 64-entry group table, whose five read
+ports sit by the table's registers, and the entry read comes back to the
+input's buffer. From the north pin at (63.1, 83.0) um the path runs to
+(27.9, 49.4) and (19.1, 31.1) um and back up to its register. The register
+centroids at global route: table (21.8, 59.0), north input (53.2, 38.0),
+south (33.9, 28.2), east (74.1, 30.7), west (26.3, 32.3) and local input
+(51.6, 24.9) um, on a core from 1.1 to 82.0 um. Each output's registers sit
+by their own pins.
+
+This build's detailed routing (7 threads) was stopped twice by the machine's
+out-of-memory killer while make signoff's sign-off and flat timing ran beside
+it (11 GB each time; 47 GB in all), and was started a third time with only
+sign-off runs beside it.
+
+Routed (tile-route-14), it reached zero violations in 7 passes (10,505,
+1,815, 1,413, 26, 2, 2, 0). The ECO then read, with its own extraction:
+
+::
+
+   eco: routed setup WNS 1.8 ps, TNS 0.0 ps, hold WNS 5.0 ps (floor 5.0 ps), 29 slew misses
+   eco: after the slew repair setup WNS 1.8 ps, 18 slew misses
+   vt_swap: round 1, WNS 1.8 ps on 4 paths below 5.0 ps, 13 cells to SLVT
+   vt_swap: 13 cells to SLVT, setup WNS 10.4 ps, TNS 0.0 ps
+   eco: after the setup and hold repair setup WNS 10.4 ps, hold WNS 5.5 ps
+   eco: 6 nets to route again
+   eco: after the repair setup WNS 8.0 ps, TNS 0.0 ps, hold WNS 5.5 ps
+
+Sign-off's timing checks on the final database (``signoff run --only timing
+-D tile_work=...`` for both grades):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - tile (1.176 ns)
+     - tile_1ghz (1.000 ns)
+   * - setup at SS
+     - +77.5 ps
+     - +7.8 ps (met)
+   * - hold at FF
+     - +5.5 ps
+     - +5.5 ps
+   * - electrical
+     - fails: 18 slew misses
+     - fails: 18 slew misses at SS, up to 0.351 ns against 0.32 ns
+
+Every path class meets at 1.000 ns on the final database: arrival +9.2 ps
+(``south_in_flit[42]`` into a buffer entry's next-ID bit, 10 cells 464.7 ps,
+wire 161.0 ps), reset input +6.4 ps, allocation +69.0 ps, table write +32.4
+ps, outputs +37.9 ps. The routed arrival wire is again about twice its
+global-route estimate (161 against 77 ps), and the repair margin and the Vt
+swap paid for it. So this attempt closes the tile's setup and hold at 1.0
+GHz, and misses on slew: the 18 pins are A2 inputs on one net, which the
+ECO's extraction read under its 5% margin. One more ECO was tried with a 15%
+slew margin: it left no slew miss by its own count, but the buffers and the
+26 nets it routed again took setup to -64.0 ps (its own extraction), so it
+was not kept, and the ECO keeps 5%. The fabric was not built on this tile.
+The setup gain costs hold nothing beyond the repair floor (+5.5 ps at FF);
+SLVT was not counted on the final netlist.
+
+A placement trial was dropped before it placed: the table's registers in a
+region in the middle of the core and the north input's along the north edge
+(``odb`` regions of type INCLUSIVE). The global placer treats a region as
+fixed area for every cell outside its group (3,043.8 um2 of the core fixed),
+so the placement density came out above 1 (FLW-0024), and a fence would
+also shut out the read ports' logic, which has no hierarchical names after
+flat synthesis. It is not counted as an attempt.
+
+Attempt 3: resistance-aware global routing
+==========================================
+
+Cause: the arrival class has long nets (pin to table read port, 45 to 65
+um), the global router's layer assignment does not weigh resistance, and M2
+to M4 have 2 to 4 times M6's resistance in the platform's figures (46, 36 and
+20 ohm/um against 12). Attempt 1's routed arrival wire was twice its
+estimate. The layers of the worst path's nets were not read. Run tile-grt-1ghz-3 took attempt 2's
+clock tree database and ran global route with ``-resistance_aware`` and
+``-critical_nets_percentage 10`` (``ENABLE_RESISTANCE_AWARE=1``), which moves
+the critical nets to the upper layers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Global route at 1.000 ns
+     - tile-grt-1ghz-2
+     - tile-grt-1ghz-3
+   * - arrival
+     - +23.7 ps
+     - +23.1 ps
+   * - reset input
+     - +25.1 ps
+     - +33.2 ps
+   * - allocation
+     - +56.6 ps
+     - +72.5 ps
+   * - table write
+     - +30.3 ps
+     - +33.6 ps
+   * - outputs
+     - +39.1 ps
+     - +36.9 ps
+   * - M5, M6 use
+     - 34.6%, 27.4%
+     - 36.4%, 32.4%
+   * - wire length
+     - 247,590 um
+     - 246,974 um
+
+The upper layers took more wire and three classes gained 3 to 16 ps, but the
+binding class, the arrival, did not move (+23.1 against +23.7 ps). Judged
+at global route it is no gain where the grade is short, and its detailed
+routing was stopped in the first pass to give attempt 2's routing the
+memory. So it is a miss.
+
+After three attempts
+====================
+
+The best tile at 1.000 ns is attempt 2's tile-route-14: setup +7.8 ps and
+hold +5.5 ps at sign-off, with 18 slew misses left. The grade stays open:
+the tile's slew, a fabric built on a 1.0 GHz tile (never routed), its
+fabric_1ghz run and flat timing at 1.0 ns on such a layout. The layout of
+record stays the 1176 ps build, which reads -164.5 ps (tile) and -112.9 ps
+(fabric) at 1.0 GHz. The next step that the figures point to is a slew
+repair on the one net that upsizes its driver in place, so that no wire has
+to move.
+
 Not run
 =======
 

@@ -345,6 +345,59 @@ macros. A dash means the stage does not give the figure.
      - 0
      - 0 (router)
      - not read
+   * - tile-route-13
+     - 0a13767
+     - tile
+     - GDS, in ``make signoff`` from a clean checkout (layout of record of
+       release 1.1); every sign-off figure equal to tile-route-10's
+     - \+0.0115 (signoff-tile-9), -0.1645 at 1.0 ns (signoff-tile_1ghz-2)
+     - 0
+     - \+0.0052 (signoff, FF)
+     - 0
+     - 0 (router); 0 (signoff drc)
+     - 3,740.6
+   * - fabric-route-8
+     - 0a13767
+     - fabric
+     - GDS, in the same ``make signoff`` (layout of record of release 1.1)
+     - \+0.0373 (signoff-fabric-8), -0.1129 at 1.0 ns (signoff-fabric_1ghz-2)
+     - 0
+     - \+0.0062 (signoff, FF)
+     - 0
+     - 0 (router); 0 (signoff drc)
+     - 5,846.8
+   * - tile-grt-1ghz-2
+     - dbe6099
+     - tile
+     - global route at 1.000 ns, repair margin 30 ps (1.0 GHz attempt 2)
+     - \+0.0237 (arrival class, 1.0 ns)
+     - \-
+     - \-
+     - 0
+     - \-
+     - not read
+   * - tile-route-14
+     - dbe6099
+     - tile
+     - GDS at 1.000 ns, routed from tile-grt-1ghz-2 (7 passes to 0), ECO with
+       Vt swaps
+     - \+0.0078 (signoff, 1.0 ns), +0.0775 (1.176 ns)
+     - 0
+     - \+0.0055 (signoff, FF)
+     - 0
+     - 0 (router)
+     - not read
+   * - tile-grt-1ghz-3
+     - dbe6099
+     - tile
+     - global route at 1.000 ns, resistance-aware, from tile-grt-1ghz-2's
+       clock tree (1.0 GHz attempt 3); routing stopped in its first pass
+     - \+0.0231 (arrival class, 1.0 ns)
+     - \-
+     - \-
+     - 0
+     - \-
+     - not read
 
 Records
 =======
@@ -369,3 +422,4 @@ Records
 - `make signoff with the final stages guarded <make_signoff_22b15f4.rst>`_
 - `Fabric power with the tiles flat <fabric_power_1.rst>`_
 - `Speed grade 1.0 GHz: re-timing and global-route trials <grade_1ghz_plan.rst>`_
+- `make signoff at both speed grades, and the release 1.1 runs <make_signoff_0a13767.rst>`_
