@@ -54,7 +54,8 @@ Vt and sizing plan are in the specification (Speed grade 1.0 GHz), and every
 attempt is recorded in [runs/grade_1ghz_plan.rst](runs/grade_1ghz_plan.rst).
 On the layout of record the 1.0 GHz levels read setup -164.5 ps (tile, table
 write) and -112.9 ps (fabric, local inputs); hold, power, IR drop, skew and
-every other check pass at that grade.
+every other check of the tile pass at that grade, and the fabric's levels
+check is open only because the tile's 1.0 GHz run is.
 
 Three attempts to close the tile at 1.000 ns, each judged at global route:
 
