@@ -233,8 +233,9 @@ supply check and the scan shift simulation, `signoff run --early` on the
 placed tile and the synthesized fabric, and the Murphi models. On a
 clean checkout with an empty HOME it passed in 26 minutes at commit
 a1b75c1, the first with the Murphi models, at nice 19 beside two
-`signoff run --release` runs, and in 13 minutes at 782d47f on an otherwise
-idle machine.
+`signoff run --release` runs, in 13 minutes at 782d47f on an otherwise
+idle machine, and in 17 minutes at 39fc0be (after release 1.1) on an
+otherwise idle machine.
 
 Other targets:
 
