@@ -91,6 +91,29 @@ export FABRIC_TILE_LIB_SLOW = $(FABRIC_TILE_ABSTRACT)/twite_tile_WC.lib
 # Liberty view left +6.6 ps, and three input-port wires reached 0.352 ns of
 # slew at SS once routed.
 export HOLD_SLACK_MARGIN = 15
+
+# Hold at its cause, a build that is not the layout of record
+# (FABRIC_HOLD_AT_CAUSE = 1, with CLK_PERIOD_PS = 1000; run record "Fabric
+# hold at its cause"). At 15 ps of margin, 1,606 scan steps between flops of
+# one clock leaf, which have 14.8 ps by themselves, took a delay cell each in
+# fabric-route-11, and steps from an early leaf to a late one 500 more. This
+# build has the chains step from later clock leaves to earlier ones
+# (scan_restitch.tcl), repairs hold to 10 ps, derates the tiles' early arcs
+# in the flow so that paths out of the tiles keep their margin
+# (tile_output_margin.tcl), and keeps the SDC's hold uncertainty at the
+# tiles' clock pins (tile_input_margin.tcl). At global route
+# (fabric-grt-hold-3) it held 2,127 delay cells against 4,066.
+export FABRIC_HOLD_AT_CAUSE ?= 0
+ifeq ($(FABRIC_HOLD_AT_CAUSE),1)
+override HOLD_SLACK_MARGIN = 10
+export FABRIC_TILE_OUTPUT_DERATE ?= 0.87
+export SCAN_ORDER_BY_ARRIVAL ?= 1
+export FABRIC_TILE_PIN_HOLD ?= 1
+else
+export FABRIC_TILE_OUTPUT_DERATE ?= 0
+export SCAN_ORDER_BY_ARRIVAL ?= 0
+export FABRIC_TILE_PIN_HOLD ?= 0
+endif
 export SETUP_SLACK_MARGIN = 8
 export SLEW_MARGIN = 20
 export SKIP_REPORT_METRICS = 1

@@ -41,6 +41,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FABRIC_SDC_FILE)
 set_propagated_clock [all_clocks]
 source flow/fabric/tile_input_margin.tcl
+source flow/fabric/tile_output_margin.tcl
 
 # Supply pins of dont_touch cells
 # global_connect leaves a dont_touch cell alone, so the reset drivers that

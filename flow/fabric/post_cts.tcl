@@ -133,14 +133,18 @@ puts [format "clock balance: tile pins %d, %.1f / %.1f / %.1f ps, tile flops fro
 lassign [fabric_clock::spread [fabric_clock::register_pins link_clk]] count low mean high
 puts [format "clock balance: link_clk registers %d, %.1f / %.1f / %.1f ps" $count $low $mean $high]
 
-# Chains visit their flops leaf by leaf of the tree (scan_restitch.tcl)
+# Chains visit their flops leaf by leaf of the tree (scan_restitch.tcl), in
+# the order of the old chain, or with SCAN_ORDER_BY_ARRIVAL from the latest
+# leaf to the earliest by the clock arrivals of the balanced tree.
 source flow/scripts/scan_restitch.tcl
-scan_restitch $::env(REPORTS_DIR)/4_scan_chains.txt
+scan_restitch $::env(REPORTS_DIR)/4_scan_chains.txt \
+  [expr {$::env(SCAN_ORDER_BY_ARRIVAL) ? "arrival" : "position"}]
 
 # Budgets follow the balanced tree
 read_sdc $::env(FABRIC_SDC_FILE)
 set_propagated_clock [all_clocks]
 source flow/fabric/tile_input_margin.tcl
+source flow/fabric/tile_output_margin.tcl
 estimate_parasitics -placement
 
 # Reset into the tiles

@@ -17,5 +17,13 @@ if {$tile_input_margin > 0} {
   set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == twite_tile" u_tile*] -filter "name == clk"]
   if {[llength $tile_clock_pins] != 8} { error "tile input margin: [llength $tile_clock_pins] tile clock pins, expected 8" }
   set_clock_uncertainty -setup [expr {35.0 + $tile_input_margin}] $tile_clock_pins
-  puts [format "tile input margin: %.0f ps of setup uncertainty at the 8 tile clock pins" [expr {35.0 + $tile_input_margin}]]
+  # A pin's uncertainty replaces the clock's for setup and hold alike: with
+  # -setup alone, the flow times hold into the tiles with none (a path into
+  # u_tile2/local_in_flit[11] read no uncertainty at global route, where the
+  # SDC gives 10 ps). The layout of record was built so; sign-off reads the
+  # SDC alone. FABRIC_TILE_PIN_HOLD sets the SDC's 10 ps there again.
+  set pin_hold [expr {[info exists ::env(FABRIC_TILE_PIN_HOLD)] && $::env(FABRIC_TILE_PIN_HOLD)}]
+  if {$pin_hold} { set_clock_uncertainty -hold 10.0 $tile_clock_pins }
+  puts [format "tile input margin: %.0f ps of setup uncertainty%s at the 8 tile clock pins" \
+    [expr {35.0 + $tile_input_margin}] [expr {$pin_hold ? " and 10 ps of hold uncertainty" : ""}]]
 }

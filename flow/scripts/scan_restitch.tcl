@@ -16,7 +16,22 @@
 # through when the chain is traced, and taken out once they drive nothing;
 # the flow's later repair buffers the new nets where they need it.
 #
-# Usage: source this file, then scan_restitch REPORT_FILE. Chains whose
+# With the order "arrival" (the 1.0 GHz build's SCAN_ORDER_BY_ARRIVAL), the
+# leaves follow one another from the latest clock arrival to the earliest, so that each step from one leaf to the next launches on a later
+# edge than it captures on, and the skew between the two leaves adds to the
+# step's hold slack instead of taking from it. Ordered by position along
+# the old chain instead (fabric-route-11, tile-route-19), a step went from
+# an early leaf to a late one about as often as the other way, and those
+# steps took delay cells: 500 at the fabric and 223 in the tile. Scan shift
+# runs at 100 MHz, so the steps' setup has room for the longer wires.
+#
+# With the order "position" (release 1.0's), the leaves follow one another
+# in the order of their mean position along the old chain.
+#
+# Usage: source this file, then scan_restitch REPORT_FILE ?ORDER?, ORDER
+# "position" (the default) or "arrival". For "arrival" the clock arrival is
+# read at each flop's clock pin, so the timer must have the clocks
+# propagated and parasitics estimated. Chains whose
 # scan input reaches no scan flop of this block (a fabric chain that runs
 # through a tile) are left as they are. The report lists each reordered chain
 # as "chain N length L ending CELL", then its flops in order, as the
@@ -141,7 +156,17 @@ proc scan_restitch::clock_net {inst} {
   return [$net getName]
 }
 
-proc scan_restitch {report} {
+# The late clock arrival at a flop's clock pin, in the timer's unit
+proc scan_restitch::arrival {inst} {
+  set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+  if {$arrival eq "" || abs($arrival) > 1e6} {
+    error "scan_restitch: no clock arrival at [$inst getName]/CLK"
+  }
+  return $arrival
+}
+
+proc scan_restitch {report {leaf_order position}} {
+  if {$leaf_order ni {position arrival}} { error "scan_restitch: no leaf order $leaf_order" }
   set block [ord::get_db_block]
   set chains {}
   foreach bterm [$block getBTerms] {
@@ -164,7 +189,9 @@ proc scan_restitch {report} {
     }
     if {[llength $pending]} { error "scan_restitch: chain $chain ends on a first stage" }
 
-    # Leaf groups, in the order of their mean position along the old chain
+    # Leaf groups, by their mean position along the old chain or from the
+    # latest clock arrival to the earliest; within a leaf, the flops keep
+    # their order along the old chain
     set groups [dict create]
     set index 0
     foreach unit $units {
@@ -173,9 +200,22 @@ proc scan_restitch {report} {
     }
     set keyed {}
     dict for {leaf entries} $groups {
-      set sum 0
-      foreach entry $entries { incr sum [lindex $entry 0] }
-      lappend keyed [list [expr {double($sum) / [llength $entries]}] $entries]
+      if {$leaf_order eq "arrival"} {
+        set key {}
+        foreach entry $entries {
+          foreach inst [lindex $entry 1] {
+            set arrival [scan_restitch::arrival $inst]
+            if {$key eq {} || $arrival > $key} { set key $arrival }
+          }
+        }
+        # latest first
+        set key [expr {-$key}]
+      } else {
+        set key 0
+        foreach entry $entries { incr key [lindex $entry 0] }
+        set key [expr {double($key) / [llength $entries]}]
+      }
+      lappend keyed [list $key $entries]
     }
     set order {}
     foreach group [lsort -real -index 0 $keyed] {
@@ -207,8 +247,8 @@ proc scan_restitch {report} {
     $end setLocation {*}[$last getLocation]
     $end setPlacementStatus PLACED
 
-    puts [format "scan_restitch: chain %d, %d flops on %d leaves, leaf changes %d before, %d after, %d of %d buffers removed" \
-      $chain [llength $order] [dict size $groups] $before $after $removed [llength $buffers]]
+    puts [format "scan_restitch: chain %d, %d flops on %d leaves (%s order), leaf changes %d before, %d after, %d of %d buffers removed" \
+      $chain [llength $order] [dict size $groups] $leaf_order $before $after $removed [llength $buffers]]
     puts $record "chain $chain length [llength $order] ending [[$end getMaster] getName]"
     foreach inst $order { puts $record "  [$inst getName]" }
   }

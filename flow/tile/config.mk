@@ -108,6 +108,13 @@ else
 export SETUP_SLACK_MARGIN = 10
 export TILE_ECO_VT_SWAP ?= 0
 endif
+# SCAN_ORDER_BY_ARRIVAL = 1 has the chains step from later clock leaves to
+# earlier ones (scan_restitch.tcl), as in the fabric's 1.0 GHz build. The
+# tile's layout of record keeps the order by position: with the order by
+# arrival its global route (tile-grt-hold-1) had 368 delay cells against
+# 484, 111 of them on scan inputs against 222, and the same hold (+8.0 ps at
+# FF), and the fabric is built on the tile's committed views.
+export SCAN_ORDER_BY_ARRIVAL ?= 0
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/pre_grt.tcl

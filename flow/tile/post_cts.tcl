@@ -39,14 +39,21 @@ source [file join [file dirname [info script]] .. scripts clock_sinks_to_leaves.
 clock_sinks_to_leaves
 split_wide_leaves 40
 
-# Chains visit their flops leaf by leaf of the tree (scan_restitch.tcl)
-source [file join [file dirname [info script]] .. scripts scan_restitch.tcl]
-scan_restitch $::env(REPORTS_DIR)/4_scan_chains.txt
-
+# Chains visit their flops leaf by leaf of the tree (scan_restitch.tcl), in
+# the order of the old chain, or with SCAN_ORDER_BY_ARRIVAL from the latest
+# leaf to the earliest by the clock arrivals of the built tree.
 # The SDC is read again once the tree exists, so that at_mean_arrival sets
 # every port delay against the mean clock arrival at the registers.
+source [file join [file dirname [info script]] .. scripts scan_restitch.tcl]
 set ::clock_tree_built 1
-read_sdc $::env(TILE_SDC_FILE)
+if {$::env(SCAN_ORDER_BY_ARRIVAL)} {
+  read_sdc $::env(TILE_SDC_FILE)
+  estimate_parasitics -placement
+  scan_restitch $::env(REPORTS_DIR)/4_scan_chains.txt arrival
+} else {
+  scan_restitch $::env(REPORTS_DIR)/4_scan_chains.txt
+  read_sdc $::env(TILE_SDC_FILE)
+}
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] repair.tcl]
