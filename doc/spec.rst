@@ -1151,6 +1151,30 @@ in place (``FABRIC_ECO_DRIVER_MARGIN``), since sign-off read the
 ECO's repair_design had left it; on the layout of record that swapped 3
 drivers.
 
+Hold at FF
+----------
+
+On the layout of record flat hold at FF is +5.3 ps, at a scan step inside a
+tile between two clock leaves whose later one captures, and the top's path
+classes are +5.7 ps and more. The margins come from the delay cells of the
+hold repair, not from the clock arrivals: the fabric top holds 4,068 of
+them. 1,606 sit on scan steps between flops of one clock leaf, which have
+14.8 ps of hold by themselves against the flow's margin of 15 ps; 500 on
+steps from an earlier leaf to a later one, since the chains visit their
+leaves in the order of the old chain; the rest on port inputs, whose hold
+carries the OCV derates of the whole clock insertion, and on logic (run
+record "Fabric hold at its cause").
+
+A build of the fabric with ``FABRIC_HOLD_AT_CAUSE = 1`` has the chains
+visit their leaves from the latest clock arrival to the earliest, so that a
+step between leaves launches on the later edge, repairs hold to 10 ps, and
+keeps the paths out of the tiles at their margin by an early derate of the
+tiles' arcs in the flow only, since the tile's Liberty view reads such a
+path about 13 ps later than flat timing does. At global route it held 2,127
+delay cells against 4,066 and read flat setup at 1.0 ns +13.3 ps against
++6.1 ps (fabric-grt-hold-3). It is not the layout of record: it has not been
+routed and signed off.
+
 Test
 ====
 

@@ -21,7 +21,9 @@ one folder.
    script and a variable that it reads differ; that was not run.
 
 So the layout of record was not built in one clean run from start to end;
-a clean ``make signoff`` of 9e66923 was not run.
+a clean ``make signoff`` of 9e66923 was not run. One was run later, from a clean
+checkout of 6e1069b, and built the same databases (run record "make signoff
+of the layout of record from a clean checkout").
 
 First run, from a clean checkout of 756d9cb
 ===========================================

@@ -565,6 +565,84 @@ macros. A dash means the stage does not give the figure.
      - 0
      - 0 (router); 0 (signoff drc)
      - 5,876.0
+   * - fabric-grt-hold-1
+     - bbdfd9d's scripts with SCAN_ORDER_BY_ARRIVAL=1 (trial)
+     - fabric
+     - global route at 1.000 ns from fabric-route-11's placement; chains
+       step from later clock leaves to earlier ones. 3,768 delay cells
+       against 4,066; flat at global route: hold at FF +2.6 ps (out of tile
+       7), 13% more wire
+     - \+0.0086 (flat at global route)
+     - 0
+     - \+0.0026 (flat at global route, FF)
+     - 0
+     - \-
+     - not read
+   * - fabric-grt-hold-2
+     - bbdfd9d's scripts with SCAN_ORDER_BY_ARRIVAL=1 HOLD_SLACK_MARGIN=10
+       (trial)
+     - fabric
+     - as fabric-grt-hold-1, hold repaired to 10 ps: 1,684 delay cells;
+       flat hold at FF -2.4 ps out of tile 7, where the flow read +10.4 ps
+       through the tile's view
+     - \+0.0097 (flat at global route)
+     - 0
+     - \-0.0024 (flat at global route, FF)
+     - 0
+     - \-
+     - not read
+   * - fabric-grt-hold-3
+     - bbdfd9d with FABRIC_HOLD_AT_CAUSE=1 (trial)
+     - fabric
+     - as fabric-grt-hold-2, with the tiles' early arcs derated 0.87 and the
+       SDC's hold uncertainty at the tiles' clock pins, in the flow: 2,127
+       delay cells, 116 scan inputs behind one (2,108 before); the top's
+       hold classes at FF +8.4 ps and more, out of the tiles +11.7 ps; the
+       flat worst, +5.3 ps, inside tile 1
+     - \+0.0133 (flat at global route)
+     - 0
+     - \+0.0053 (flat at global route, FF)
+     - 0
+     - \-
+     - not read
+   * - tile-grt-hold-1
+     - bbdfd9d's scripts with SCAN_ORDER_BY_ARRIVAL=1 (trial)
+     - tile
+     - clock tree and global route at 1.000 ns from tile-route-19's
+       placement, chains stepping from later leaves to earlier ones: 368
+       delay cells against 484, 111 on scan inputs against 222; timed alone
+       with the global route's parasitics (setup +35.6 ps and hold +7.7 ps
+       for tile-route-19's own global route)
+     - \+0.0333
+     - 0
+     - \+0.0080 (FF)
+     - 0
+     - \-
+     - not read
+   * - tile-route-20
+     - 6e1069b
+     - tile
+     - GDS at 1.000 ns in ``make signoff`` from a clean checkout; the same
+       ``6_final.odb`` as tile-route-19 (equal SHA-1), layout of record
+     - \+0.0102 (signoff-tile_1ghz-6), +0.0799 (signoff-tile-13)
+     - 0
+     - \+0.0053 (signoff, FF)
+     - 0
+     - 0 (router); 0 (signoff drc)
+     - 3,758.7
+   * - fabric-route-12
+     - 6e1069b
+     - fabric
+     - GDS at 1.000 ns in the same ``make signoff``, built in one run; the
+       same ``6_final.odb`` as fabric-route-11 (equal SHA-1), layout of
+       record
+     - \+0.0275 (signoff-fabric-12, link_clk), +0.0226
+       (signoff-fabric_1ghz-6, clk); +0.0023 flat at 1.0 ns
+     - 0
+     - \+0.0057 (signoff, FF)
+     - 0
+     - 0 (router, 12 passes); 0 (signoff drc)
+     - 5,876.0
 
 Records
 =======
@@ -592,3 +670,5 @@ Records
 - `make signoff at both speed grades, and the release 1.1 runs <make_signoff_0a13767.rst>`_
 - `make signoff of the 1.0 GHz layout of record <make_signoff_05eef88.rst>`_
 - `make signoff with the reset into the tiles mended <make_signoff_9e66923.rst>`_
+- `make signoff of the layout of record from a clean checkout <make_signoff_6e1069b.rst>`_
+- `Fabric hold at its cause <hold_at_cause.rst>`_

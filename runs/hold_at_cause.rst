@@ -1,0 +1,186 @@
+=========================
+Fabric hold at its cause
+=========================
+
+The review of release 1.0 asked that flat hold at FF be kept with margin
+and fixed at its cause, by clock arrival rather than blanket delay cells.
+This record reads where the delay cells of the layout of record are and
+why, and gives the global-route trials of a build that removes half of
+them at the cause. That build is not the layout of record: its ``make
+signoff`` did not run to the end (below), so the fabric of record is still
+built as before, and the build is the option ``FABRIC_HOLD_AT_CAUSE = 1``.
+
+Where the delay cells are
+=========================
+
+Read from the final netlists of the layout of record (fabric-route-11,
+tile-route-19) by following each delay cell's output to its loads, and
+timed in our flat timing at FF func with a slack read through each cell.
+
+The fabric top holds 4,068 delay cells (3,873 HB4xp67 from the flow's hold
+repair, 195 HB1xp67 from the repair on the short branch), 13% of its 30,547
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - The cell drives
+     - Cells
+   * - a scan input (SI) only
+     - 2,101
+   * - logic
+     - 1,074
+   * - a register's D pin
+     - 647
+   * - another delay cell
+     - 230
+   * - mixed
+     - 16
+
+Of the scan inputs behind delay cells, 1,606 are steps between two flops on
+the same clock net (a clock leaf or a clock gate's output), 500 between
+flops on different leaves, and 2 from a scan port. Flat at FF the hold
+slack through every one of the 4,068 cells lies between 9.1 and 100 ps
+(4,053 below 80 ps), so every cell that repair put in is held to its
+margin or beyond.
+
+- A scan step between two flops of one leaf has about 14.8 ps of hold by
+  itself in the flow's timing at FF: the clock-to-output time against the
+  hold time and the 10 ps of uncertainty, with the common path's
+  pessimism removed up to the leaf. The fabric's hold margin was 15 ps, so
+  the repair gave nearly every such step an HB4xp67 of 45 ps
+  (``hold7393`` between two words of a bridge FIFO: +59.7 ps in the flow
+  with the cell, +14.8 ps without). The cause is the margin, not the
+  clock.
+- A step between two leaves carries their skew. The chains were ordered
+  leaf by leaf, with the leaves in the order of their mean position along
+  the old chain, so a step went from an early leaf to a late one about as
+  often as the other way, and the late-capture steps took the 500 cells.
+  The cause is the clock arrival.
+- A port input carries the OCV derates of the whole clock insertion (the
+  input delay counts from the tree's mean arrival, with no common path to
+  credit): ``local5_in_flit[47]`` into local stage 5 has three delay cells
+  and reads +84.4 ps of hold flat at FF. The same three cells are the 330
+  ps that make it the worst flat setup path at 1.0 ns (+2.3 ps).
+
+The tile holds 485 delay cells: 224 on scan inputs (all steps between
+different leaves), 220 on logic, 21 on other delay cells and 20 on D pins.
+The worst flat hold of the fabric, +5.3 ps at FF, is such a step inside
+tile 1, from ``g_input[3]``'s flit register (clock at 326.9 ps) to
+``g_output[1]``'s ``out_flit[12]`` (383.5 ps, 36.1 ps of common-path
+pessimism back): the capture leaf is the later one.
+
+The build
+=========
+
+``FABRIC_HOLD_AT_CAUSE = 1`` (``flow/fabric/config.mk``) changes four
+things in the fabric's 1.0 GHz build:
+
+1. The chains visit their leaves from the latest clock arrival to the
+   earliest (``SCAN_ORDER_BY_ARRIVAL``, ``flow/scripts/scan_restitch.tcl``),
+   so that a step between leaves launches on the later edge. Scan shift runs
+   at 100 MHz, so the longer steps' setup has room.
+2. Hold is repaired to 10 ps instead of 15, below a same-leaf step's 14.8
+   ps.
+3. Paths out of the tiles keep their margin by an early derate of 0.87 on
+   the tiles' arcs, in the flow only (``flow/fabric/tile_output_margin.tcl``):
+   flat timing read the path from ``u_tile7/local_out_flit[18]`` into local
+   stage 7 12.8 ps below the flow's view of it through the tile's Liberty
+   view.
+4. The tiles' clock pins keep the SDC's 10 ps of hold uncertainty in the
+   flow (``FABRIC_TILE_PIN_HOLD``). The flow's setup margin on the tiles'
+   inputs is a pin uncertainty, and a pin's uncertainty replaces the
+   clock's for hold too: in the layout of record's build the flow timed
+   hold into the tiles with none. Sign-off reads the SDC alone, so the
+   layout of record's sign-off is not touched by this; flat timing reads
+   the class into the tiles at +8.5 ps at FF.
+
+With the option off, the fabric's build is that of the layout of record:
+from fabric-route-11's placement on 8 threads, bbdfd9d's scripts wrote the
+same global-route database as fabric-route-11's (equal SHA-1 of
+``5_1_grt.odb``).
+
+Global-route trials
+===================
+
+Each trial ran the fabric's clock tree and global route from
+fabric-route-11's placement on 3 or 4 threads, and was timed flat with the
+global route's parasitics and tile-route-19's netlist and SPEF, at SS func
+(setup) and FF func (hold), by ``flow/scripts/flat_timing.tcl``. The first
+row is fabric-route-11's own global route (fabric-grt-reset-5). The trials
+ran with the scripts that commit bbdfd9d holds and the variables given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Delay cells; scan inputs behind one
+     - Flat setup at 1.0 ns
+     - Top's worst hold class at FF
+   * - fabric-grt-reset-5
+     - layout of record's build
+     - 4,066; 2,108
+     - +6.1 ps
+     - +2.5 ps (out of the tiles)
+   * - fabric-grt-hold-1
+     - 1 (``SCAN_ORDER_BY_ARRIVAL=1``)
+     - 3,768; 1,861 (1,607 same leaf, 253 between leaves)
+     - +8.6 ps
+     - +2.6 ps (out of the tiles)
+   * - fabric-grt-hold-2
+     - 1 and 2 (``HOLD_SLACK_MARGIN=10``)
+     - 1,684; 115
+     - +9.7 ps
+     - \-2.4 ps (out of tile 7)
+   * - fabric-grt-hold-3
+     - 1 to 4 (``FABRIC_HOLD_AT_CAUSE=1``)
+     - 2,127; 116
+     - +13.3 ps (a local stage's clock-gate enable)
+     - +8.4 ps (a local input); out of the tiles +11.7 ps
+
+The order by arrival costs wire: scan steps now cross between leaves that
+lie apart. Global route read 328,587 um of wire in fabric-grt-hold-1
+against 289,342 um (13% more), with no overflow in any trial.
+
+In fabric-grt-hold-3 the flat worst hold at FF stays +5.3 ps, inside tile 1,
+since the tile is the same. The top's scan steps read +10.0 ps at worst
+(the new margin), into the tiles +24.7 ps, tile to tile +39.9 ps. Flat
+clock skew is about the same (clk 76.9 ps at SS with global-route
+parasitics, against 78.9 ps for fabric-route-11's global route).
+
+The same order in the tile (tile-grt-hold-1, the tile's clock tree and
+global route from tile-route-19's placement with
+``SCAN_ORDER_BY_ARRIVAL=1``) gave 368 delay cells against 484, 111 on scan
+inputs against 222, 254,284 um of wire against 247,590 (routing usage
+51.4% against 49.6%), setup at SS +33.3 ps against +35.6 ps and hold at FF
++8.0 ps against +7.7 ps (the tile alone, with its global route's
+parasitics). The remaining scan cells there are steps between leaves of
+different branches of the tree, where the OCV derates on the branches'
+uncommon part outweigh the skew. Since the fabric is built on the tile's
+committed views, a new tile means new views first, and the tile keeps its
+order in this build.
+
+make signoff of the build
+=========================
+
+A ``make signoff SIGNOFF_RECORD=--record`` of the build (the same scripts
+with the option on by default) started at 09:55 UTC, beside the record run
+of 6e1069b, which was then finishing its layouts. At about 10:18, with the
+build's two detailed routers (15.4 and 10.6 GB) and the other run's
+sign-off on the machine (47 GB), the out-of-memory killer stopped both
+routers, and the run ended after 25 minutes. It was started again alone at
+11:36 and stopped at 11:38, since it could not end, with its release runs,
+before this work had to land. So the build has no routed layout and no
+sign-off run, and the layout of record is unchanged.
+
+Open
+====
+
+- ``make signoff`` with ``FABRIC_HOLD_AT_CAUSE = 1`` as the default at
+  1.0 GHz, alone on the machine, then the release runs: the flat hold of
+  the top's classes and the delay-cell count at sign-off are not known.
+- The tile's chains in the order by arrival (tile-grt-hold-1), with new
+  committed views, and an order that also keeps steps within one branch of
+  the tree. The flat worst hold (+5.3 ps) is in the tile and is not moved
+  by the fabric's build.

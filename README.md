@@ -33,14 +33,24 @@ second, at 9e66923, ran the fabric's ECO and final stages again from that
 run's routed database from before the ECO (fabric-route-11) and then every
 sign-off run and own check: SIGNOFF PASS at `tile` (signoff-tile-12),
 `tile_1ghz` (signoff-tile_1ghz-5), `fabric` (signoff-fabric-11) and
-`fabric_1ghz` (signoff-fabric_1ghz-5). A single clean `make signoff` of
-9e66923 was not run (see Open). 14fcf6f adds that run's `runs/signoff.csv`
+`fabric_1ghz` (signoff-fabric_1ghz-5). 14fcf6f adds that run's `runs/signoff.csv`
 and IR tables and nothing a build reads. `signoff run --release` then passed on all four levels at 14fcf6f in the
 same folder: release-tile-6 (SIGNOFF PASS, 28 checks), release-tile_1ghz-2
 (28), release-fabric-7 (29) and release-fabric_1ghz-3 (29); the first two
 fabric release runs stopped on an error, since they read the tile's report
 while the tile's release run was rewriting it, and ran again in folders of
 their own.
+
+One clean `make signoff SIGNOFF_RECORD=--record` of 6e1069b, whose build
+inputs are those of 9e66923 and 14fcf6f, then built the layout of record in
+a single run of 133 minutes
+([runs/make_signoff_6e1069b.rst](runs/make_signoff_6e1069b.rst)): the
+tile's and the fabric's `6_final.odb` equal those of tile-route-19 and
+fabric-route-11 by SHA-1 (so tile-route-20 and fabric-route-12 are the same
+layouts), the four levels are SIGNOFF PASS again (signoff-tile-13,
+signoff-tile_1ghz-6, signoff-fabric-12, signoff-fabric_1ghz-6) with
+`runs/signoff.csv` coming out unchanged, and every own check passed with
+the same figures. The release runs of 14fcf6f judged these databases.
 
 The layout before it, from one clean `make signoff` at 05eef88
 (tile-route-18 and fabric-route-9, release runs at c222dc6 all PASS;
@@ -94,7 +104,8 @@ Reset into the tiles; trials fabric-grt-reset-1 to -5).
 Figures of the layout of record come from the second make signoff of the
 record, at 9e66923 (signoff-tile-12, signoff-tile_1ghz-5, signoff-fabric-11,
 signoff-fabric_1ghz-5 and the own checks of the same run), unless the Run
-column says otherwise. Both columns judge the same layout; limits that
+column says otherwise; the clean make signoff of 6e1069b repeated every one
+of them. Both columns judge the same layout; limits that
 differ by grade are given for both.
 
 | Target (specification) | Limit | 850 MHz | 1.0 GHz | Run |
@@ -142,13 +153,15 @@ Closed:
   view leaves out (specification, Reset into the tiles).
 - The tile's slew misses at 1.0 GHz, by the ECO's load split and driver Vt
   swaps, which move no wire but the split net's and those over its new cell.
+- `make signoff` from a clean checkout reproduces the layout of record and
+  its figures (6e1069b, 133 minutes on 15 cores).
 - Flat hold at FF: +5.3 ps on the layout of record (+3.6 ps on release 1.0's
   layout), inside tile 1, equal to the tile's own hold. Flat timing now
   prints each class's worst hold path at FF: the local stage into the tiles
   (release 1.0's worst) +8.5 ps, out of the tiles +11.1 ps, tile to tile
   +36.9 ps, the top's own scan paths +5.7 ps (bridges) and +6.5 ps (local
-  stages), link inputs +6.0 ps. No change to the clock arrivals was made for
-  it (see Open).
+  stages), link inputs +6.0 ps. The layout of record has no change to the
+  clock arrivals for hold (see Open).
 - Release 1.0, and `make signoff` with the final stages guarded from a clean
   checkout of 22b15f4 ([runs/make_signoff_22b15f4.rst](runs/make_signoff_22b15f4.rst)).
 - Specification, interface, design review (with rows G1 to G3 of the 1.0 GHz
@@ -192,17 +205,27 @@ Closed:
 
 Open:
 
-- The layout of record was not built by one clean `make signoff`: the
-  fabric's ECO and final stages ran a second time, at 9e66923, from the
-  first run's routed database (see Release 1.1). A clean `make signoff` of
-  9e66923 or later is to be run and recorded.
-  The second run's hand-off manifest step stopped when the release runs
-  emptied a report folder that it reads; the manifest was written again by
-  hand from the release runs' reports (run record).
-- The finding on flat hold asked for a fix at the cause, by clock arrival.
-  No clock arrival was changed for hold; the margin is +5.3 ps flat, set by
-  the tile's own hold floor (5 ps in the tile's ECO), and the top's classes
-  are +5.7 ps and more, as above.
+- The finding on flat hold asked for a fix at the cause, by clock arrival,
+  not blanket delay cells. The layout of record's margin is +5.3 ps flat,
+  set by a scan step between two clock leaves inside tile 1 (the later leaf
+  captures), and the top's classes are +5.7 ps and more. Its fabric top
+  holds 4,068 delay cells, 13% of its cells: 1,606 on scan steps between
+  flops of one clock leaf, which have 14.8 ps of hold by themselves against
+  the flow's 15 ps margin, 500 on steps from an earlier leaf to a later one,
+  and the rest on port inputs and logic
+  ([runs/hold_at_cause.rst](runs/hold_at_cause.rst)). A build of the fabric
+  that fixes both causes (`FABRIC_HOLD_AT_CAUSE=1`: chains that step from
+  later leaves to earlier ones, hold repaired to 10 ps, the tiles' early
+  arcs derated in the flow so that paths out of the tiles keep their
+  margin) held 2,127 delay cells at global route, with flat setup at 1.0 ns
+  +13.3 ps against +6.1 and the top's hold classes at +8.4 ps and more
+  (fabric-grt-hold-3). Its `make signoff` did not run to the end (the
+  out-of-memory killer stopped its routers beside the record run, and there
+  was no time to run it again), so it is not the layout of record and is
+  not signed off. Still to do: its `make signoff` alone on the machine and
+  the release runs, and the tile's chains in the same order
+  (tile-grt-hold-1: 111 delay cells on scan inputs against 222), which
+  needs new tile views first.
 
 These limits and weaknesses are known:
 
@@ -236,7 +259,15 @@ These limits and weaknesses are known:
   fabric's flow carries a 90 ps margin for it; flat timing is the check
   that binds such paths.
 - Flat setup at 1.0 ns is +2.3 ps, on a local input's port budget path
-  into local stage 5 (the fabric's own sign-off reads +22.6 ps there).
+  into local stage 5 (the fabric's own sign-off reads +22.6 ps there). 330
+  ps of it at SS are three hold delay cells, where the port's hold reads
+  +84.4 ps flat at FF; one cell (34 ps at FF) would leave about +8 ps.
+- In the layout of record's build the flow's setup margin on the tiles'
+  clock pins, a pin uncertainty, also replaced the SDC's 10 ps of hold
+  uncertainty there with none, so the fabric's repair timed hold into the
+  tiles 10 ps short. Sign-off and flat timing read the SDC alone and pass
+  (into the tiles +8.5 ps flat at FF); `FABRIC_TILE_PIN_HOLD`, part of the
+  hold build above, mends the flow.
 - Dynamic IR drop and electromigration are not analysed, and glitch power is
   left out, since the power runs' activity comes from simulations without
   cell delays ([doc/ir_drop.rst](doc/ir_drop.rst)).
@@ -286,7 +317,7 @@ Other targets:
 | `make fabric-cts`, `make fabric-grt`, `make fabric-route`, `make fabric-eco`, `make fabric-final`, `make fabric-views`, `make fabric-pictures` | the fabric's later stages, its views and its layout picture |
 | `make tile-clock-check`, `make slvt-share`, `make flat-timing`, `make ir-tiles`, `make port-toggles` | skew, SLVT share, flat timing, per-tile IR against the specification, and the toggle rates at every placed tile's ports against the tile's own power run |
 | `make tile-views-commit` | copies the tile's abstract and Liberty from `make tile-views` into `flow/tile/views` |
-| `make signoff` | both levels to GDS, the sign-off command on all four levels (both grades), our own checks at both grades and the hand-off (129 minutes on 15 cores from a clean checkout of 05eef88, outside CI) |
+| `make signoff` | both levels to GDS, the sign-off command on all four levels (both grades), our own checks at both grades and the hand-off (133 minutes on 15 cores from a clean checkout of 6e1069b, outside CI; it needs about 30 GB of memory while both levels route, so two at once do not fit in 47 GB) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`, read back, with `MANIFEST.txt` |
 | `make ir-report` | regenerates the tables of `doc/ir_drop.rst` from both sign-off runs |
 | `make fabric-pin-report` | pin groups and wire by layer of the routed fabric, for the integration notes |
