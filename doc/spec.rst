@@ -1172,8 +1172,10 @@ keeps the paths out of the tiles at their margin by an early derate of the
 tiles' arcs in the flow only, since the tile's Liberty view reads such a
 path about 13 ps later than flat timing does. At global route it held 2,127
 delay cells against 4,066 and read flat setup at 1.0 ns +13.3 ps against
-+6.1 ps (fabric-grt-hold-3). It is not the layout of record: it has not been
-routed and signed off.
++6.1 ps (fabric-grt-hold-3); routed and through its ECO, timed flat only,
+it held 2,137 with flat setup +9.8 ps and flat hold +5.0 ps at FF
+(fabric-route-hold-1). It is not the layout of record: it has no final
+layout and no sign-off run.
 
 Test
 ====

@@ -161,6 +161,53 @@ uncommon part outweigh the skew. Since the fabric is built on the tile's
 committed views, a new tile means new views first, and the tile keeps its
 order in this build.
 
+Routed trial
+============
+
+fabric-grt-hold-3's database was then routed and put through the fabric's
+ECO with the same option, after the scripts had landed at bbdfd9d
+(fabric-route-hold-1): detailed routing reached zero violations in 7 passes
+(10,761, 1,132, 568, 14, 1, 1, 0) in 51 minutes on 8 threads, beside CI. The
+ECO printed::
+
+   eco: 16 supply pins of dont_touch cells connected
+   eco: 3 drivers of nets over 272 ps to SLVT: scan_out[22] (output1782, 273 ps), scan_out[29] (output1789, 281 ps), net3734 (place3735, 298 ps); kept: _01479_ (SDFHx1_ASAP7_75t_L, 290 ps)
+   eco: routed setup WNS 29.4 ps, TNS 0.0 ps, hold WNS -1.4 ps (floor 5.0 ps), 0 slew misses
+   eco: 10 delay cells
+   eco: after the repair setup WNS 29.4 ps, TNS 0.0 ps, hold WNS 5.1 ps
+
+(fabric-route-11's ECO: setup +22.8 ps, hold +2.1 ps before its 2 delay
+cells). The routed database was extracted with the platform's RCX rules
+and timed flat with tile-route-19's netlist and SPEF, without the final
+stage, the sign-off command or the other own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fabric-route-hold-1
+     - layout of record
+   * - delay cells in the top (scan inputs behind one)
+     - 2,137 (120)
+     - 4,068 (2,108)
+   * - flat setup at SS func, 1.0 ns
+     - +9.8 ps (``local4_peer_ready`` into local stage 4)
+     - +2.3 ps (``local5_in_flit[47]``)
+   * - flat hold at FF func
+     - +5.0 ps (link input into a bridge, at the ECO's floor)
+     - +5.3 ps (inside tile 1)
+   * - hold by class at FF: into the tiles, out of the tiles, top scan steps
+     - +10.2, +19.0, +5.1 (bridges) and +7.4 ps (local stages)
+     - +8.5, +11.1, +5.7 and +6.5 ps
+   * - flat clock skew, clk at SS and FF
+     - 80.8 and 59.6 ps
+     - 83.1 and 59.5 ps
+
+So at the routed stage the build halves the top's delay cells and gains
+7.5 ps of flat setup at 1.0 ns, and flat hold stays at the repair's floor
+of about 5 ps, now on a link input instead of inside a tile (the tile's own
++5.3 ps step is still there). It has no final layout and no sign-off run.
+
 make signoff of the build
 =========================
 
@@ -178,8 +225,8 @@ Open
 ====
 
 - ``make signoff`` with ``FABRIC_HOLD_AT_CAUSE = 1`` as the default at
-  1.0 GHz, alone on the machine, then the release runs: the flat hold of
-  the top's classes and the delay-cell count at sign-off are not known.
+  1.0 GHz, alone on the machine, then the release runs: the build has no
+  sign-off run (fabric-route-hold-1 was routed and timed flat only).
 - The tile's chains in the order by arrival (tile-grt-hold-1), with new
   committed views, and an order that also keeps steps within one branch of
   the tree. The flat worst hold (+5.3 ps) is in the tile and is not moved

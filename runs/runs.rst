@@ -605,6 +605,19 @@ macros. A dash means the stage does not give the figure.
      - 0
      - \-
      - not read
+   * - fabric-route-hold-1
+     - bbdfd9d with FABRIC_HOLD_AT_CAUSE=1 (trial)
+     - fabric
+     - fabric-grt-hold-3 routed (7 passes) and through the ECO (10 delay
+       cells), no final stage and no sign-off run. Flat with tile-route-19:
+       2,137 delay cells in the top against 4,068; hold at FF +5.0 ps
+       (a link input), out of the tiles +19.0 ps
+     - \+0.0098 (flat, routed and extracted)
+     - 0
+     - \+0.0050 (flat, FF)
+     - 0
+     - 0 (router)
+     - not read
    * - tile-grt-hold-1
      - bbdfd9d's scripts with SCAN_ORDER_BY_ARRIVAL=1 (trial)
      - tile

@@ -219,7 +219,10 @@ Open:
   arcs derated in the flow so that paths out of the tiles keep their
   margin) held 2,127 delay cells at global route, with flat setup at 1.0 ns
   +13.3 ps against +6.1 and the top's hold classes at +8.4 ps and more
-  (fabric-grt-hold-3). Its `make signoff` did not run to the end (the
+  (fabric-grt-hold-3); routed and through its ECO (fabric-route-hold-1,
+  timed flat only) it held 2,137, with flat setup +9.8 ps against +2.3 and
+  flat hold +5.0 ps at FF on a link input, at the repair's floor. Its
+  `make signoff` did not run to the end (the
   out-of-memory killer stopped its routers beside the record run, and there
   was no time to run it again), so it is not the layout of record and is
   not signed off. Still to do: its `make signoff` alone on the machine and
@@ -299,7 +302,8 @@ idle machine, in 17 minutes at 39fc0be on an otherwise idle machine, and
 in 59 minutes at 765d027 (the tile flow at 1.0 GHz) at nice 19 beside the
 make signoff of the run of record, in 15 minutes at 0baeb3d beside the
 fabric's two release runs, and in 34 minutes at 9e66923 at nice 19 beside
-the second make signoff of the record.
+the second make signoff of the record, and in 17 minutes at 2c4f56b
+beside a detailed route of the fabric.
 
 Other targets:
 
