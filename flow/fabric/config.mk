@@ -92,18 +92,23 @@ export FABRIC_TILE_LIB_SLOW = $(FABRIC_TILE_ABSTRACT)/twite_tile_WC.lib
 # slew at SS once routed.
 export HOLD_SLACK_MARGIN = 15
 
-# Hold at its cause, a build that is not the layout of record
-# (FABRIC_HOLD_AT_CAUSE = 1, with CLK_PERIOD_PS = 1000; run record "Fabric
-# hold at its cause"). At 15 ps of margin, 1,606 scan steps between flops of
-# one clock leaf, which have 14.8 ps by themselves, took a delay cell each in
-# fabric-route-11, and steps from an early leaf to a late one 500 more. This
-# build has the chains step from later clock leaves to earlier ones
-# (scan_restitch.tcl), repairs hold to 10 ps, derates the tiles' early arcs
-# in the flow so that paths out of the tiles keep their margin
-# (tile_output_margin.tcl), and keeps the SDC's hold uncertainty at the
-# tiles' clock pins (tile_input_margin.tcl). At global route
-# (fabric-grt-hold-3) it held 2,127 delay cells against 4,066.
+# Hold at its cause (FABRIC_HOLD_AT_CAUSE = 1, the default at
+# CLK_PERIOD_PS = 1000; run record "Fabric hold at its cause"). At 15 ps of
+# margin, 1,606 scan steps between flops of one clock leaf, which have
+# 14.8 ps by themselves, took a delay cell each in fabric-route-11, and steps
+# from an early leaf to a late one 500 more. This build has the chains step
+# from later clock leaves to earlier ones (scan_restitch.tcl), repairs hold
+# to 10 ps, derates the tiles' early arcs in the flow so that paths out of
+# the tiles keep their margin (tile_output_margin.tcl), and keeps the SDC's
+# hold uncertainty at the tiles' clock pins (tile_input_margin.tcl). At
+# global route (fabric-grt-hold-3) it held 2,127 delay cells against 4,066.
+# FABRIC_HOLD_AT_CAUSE = 0 builds fabric-route-11, release 1.1's first
+# layout; release 1.0's layout (CLK_PERIOD_PS = 1176) is built without it.
+ifeq ($(CLK_PERIOD_PS),1000)
+export FABRIC_HOLD_AT_CAUSE ?= 1
+else
 export FABRIC_HOLD_AT_CAUSE ?= 0
+endif
 ifeq ($(FABRIC_HOLD_AT_CAUSE),1)
 override HOLD_SLACK_MARGIN = 10
 export FABRIC_TILE_OUTPUT_DERATE ?= 0.87
