@@ -301,7 +301,7 @@ result. The runs are described below the table.
        240.
      - Goals of the tile_1ghz sign-off run, with ``bench_router_gbps`` and
        ``period_ns`` from the same run.
-     - signoff-tile_1ghz-5 (make signoff at 9e66923, the layout of record)
+     - signoff-tile_1ghz-7 (make signoff at 790e5c1, the layout of record)
        prints ``router_gbps`` 204 at a period of 1.0 ns, which the formula
        turns into 240.0 Gb/s; the goals check and the level pass (SIGNOFF
        PASS).
@@ -317,11 +317,11 @@ result. The runs are described below the table.
      - Timing of the tile_1ghz sign-off run with the new split, and flat
        timing of the fabric at 1.0 ns, setup at SS in both modes
        (``make flat-timing``).
-     - Met. signoff-tile_1ghz-5 passes with the split (setup +10.2 ps,
+     - Met. signoff-tile_1ghz-7 passes with the split (setup +10.2 ps,
        outputs and inputs within their budgets), and flat timing at 1.0 ns
-       on the same layout gives tile to tile through the channel +143.8 ps
-       and passes at SS and FF in both modes, setup WNS +2.3 ps (make
-       signoff at 9e66923). The layout before it failed flat timing by 12.8
+       on the same layout gives tile to tile through the channel +144.0 ps
+       and passes at SS and FF in both modes, setup WNS +9.8 ps (make
+       signoff at 790e5c1). An earlier layout (fabric-route-9) failed flat timing by 12.8
        ps on the reset from the top's leaves into tile 0, which is not a
        tile-to-tile path and is now mended at the top.
    * - G3
@@ -340,9 +340,9 @@ result. The runs are described below the table.
        with hold -41.2 ps at FF, global route +19.5 ps with hold +9.5 ps
        after the short-branch hold repair (fabric-grt-1ghz-2); on the routed
        1.0 GHz tile's views +12.6 ps at global route (fabric-grt-1ghz-4). At
-       sign-off on the layout of record: +22.6 ps (``local5_in_flit[47]``
-       into local stage 5, signoff-fabric_1ghz-5, SIGNOFF PASS) and +2.3 ps
-       flat at SS. Met.
+       sign-off on the layout of record: +28.8 ps (``local4_peer_ready``
+       into local stage 4, signoff-fabric_1ghz-7, SIGNOFF PASS) and +9.8 ps
+       flat at SS (make signoff at 790e5c1). Met.
 
 Runs
 ====
@@ -380,12 +380,18 @@ Runs
        1.000 ns (tile-route-18, fabric-route-9); run record: make signoff of
        the 1.0 GHz layout of record.
    * - signoff-tile-12, signoff-tile_1ghz-5, signoff-fabric-11, signoff-fabric_1ghz-5
-     - Sign-off runs of record of release 1.1 at both grades, all SIGNOFF
-       PASS, from the second ``make signoff`` at commit 9e66923 on the
-       layout built at 1.000 ns with the reset into the tiles mended
+     - Sign-off runs of release 1.1's first layout at both grades, all
+       SIGNOFF PASS, from the second ``make signoff`` at commit 9e66923 on
+       the layout built at 1.000 ns with the reset into the tiles mended
        (tile-route-19, fabric-route-11); run record: make signoff with the
        reset into the tiles mended. The runs above from 05eef88 judged the
        layout before it.
+   * - signoff-tile-14, signoff-tile_1ghz-7, signoff-fabric-13, signoff-fabric_1ghz-7
+     - Sign-off runs of record of release 1.1 at both grades, all SIGNOFF
+       PASS, from ``make signoff`` at commit 790e5c1 on the layout with the
+       fabric's hold fixed at its cause (tile-route-21, the same database as
+       tile-route-19, and fabric-route-13); run record: make signoff of the
+       fabric built with hold at its cause.
    * - models
      - The Murphi models run by ``model/run_models.sh``, the script of
        ``make model``, on 2026-12-21 on one thread instead of its four, with

@@ -1109,9 +1109,9 @@ slew limit by the ECO's extraction takes its SLVT twin in place, since
 sign-off's extraction read up to 13% more slew than the ECO's on such nets.
 On the tile of record this split one net (44 loads, 351 ps at its far pins
 before) and swapped 11 drivers. On the layout of record SLVT is 1.0% of
-the tile's cells (269 of 26,212) and 11.6% of the fabric top's (3,535 of
-30,547), and hold at FF is +5.3 ps (tile) and +5.7 ps (fabric) at sign-off
-and +5.3 ps flat (make signoff with the reset into the tiles mended).
+the tile's cells (269 of 26,212) and 12.0% of the fabric top's (3,528 of
+29,390), and hold at FF is +5.3 ps (tile) and +5.0 ps (fabric) at sign-off
+and +5.0 ps flat (make signoff of the fabric built with hold at its cause).
 
 Reset into the tiles
 --------------------
@@ -1135,12 +1135,15 @@ the gap between the view and flat timing with some 10 ps to spare, so that
 its repair sees every path into a tile as flat timing does. This is a margin
 of the flow, not a constraint: sign-off, the views and the hand-off read the
 SDC alone, and the grade adds no timing exception. On the layout of record
-(fabric-route-11) the flow's post-CTS repair worked first on the reset
-pins of tiles 4, 6 and 7, the three below its margin, and flat timing at 1.0 ns reads the reset paths at
-+40.3 ps at worst (tile 1), where the first 1.0 GHz layout read -12.8 ps;
-flat setup at SS func is +2.3 ps, on a local input's port budget path
-(``local5_in_flit[47]`` into local stage 5), and every class meets (make
-signoff with the reset into the tiles mended).
+(fabric-route-11, release 1.1's first layout) the flow's post-CTS repair
+worked first on the reset pins of tiles 4, 6 and 7, the three below its
+margin, and flat timing at 1.0 ns read the reset paths at +40.3 ps at worst
+(tile 1), where the first 1.0 GHz layout read -12.8 ps (make signoff with
+the reset into the tiles mended). On the layout of record (fabric-route-13)
+they read +49.3 ps (tile 1); flat setup at SS func is +9.8 ps, on a local
+input's port budget path (``local4_peer_ready`` into local stage 4), and
+every class meets (make signoff of the fabric built with hold at its
+cause).
 
 The reset drivers carry dont_touch, which ``global_connect`` honours, so
 their supply pins are put on VDD and VSS by the fabric's ECO with
@@ -1154,28 +1157,49 @@ drivers.
 Hold at FF
 ----------
 
-On the layout of record flat hold at FF is +5.3 ps, at a scan step inside a
-tile between two clock leaves whose later one captures, and the top's path
-classes are +5.7 ps and more. The margins come from the delay cells of the
-hold repair, not from the clock arrivals: the fabric top holds 4,068 of
-them. 1,606 sit on scan steps between flops of one clock leaf, which have
-14.8 ps of hold by themselves against the flow's margin of 15 ps; 500 on
-steps from an earlier leaf to a later one, since the chains visit their
-leaves in the order of the old chain; the rest on port inputs, whose hold
-carries the OCV derates of the whole clock insertion, and on logic (run
-record "Fabric hold at its cause").
+The hold margin is set at its cause. In release 1.1's first layout
+(fabric-route-11) flat hold at FF was +5.3 ps, at a scan step inside a tile
+between two clock leaves whose later one captures, and the top's path
+classes were +5.7 ps and more, from the delay cells of the hold repair: the
+fabric top held 4,068 of them. 1,606 sat on scan steps between flops of one
+clock leaf, which have 14.8 ps of hold by themselves against the flow's
+margin of 15 ps; 500 on steps from an earlier leaf to a later one, since
+the chains visited their leaves in the order of their positions; the rest
+on port inputs, whose hold carries the OCV derates of the whole clock
+insertion, and on logic (run record "Fabric hold at its cause").
 
-A build of the fabric with ``FABRIC_HOLD_AT_CAUSE = 1`` has the chains
-visit their leaves from the latest clock arrival to the earliest, so that a
-step between leaves launches on the later edge, repairs hold to 10 ps, and
-keeps the paths out of the tiles at their margin by an early derate of the
-tiles' arcs in the flow only, since the tile's Liberty view reads such a
-path about 13 ps later than flat timing does. At global route it held 2,127
-delay cells against 4,066 and read flat setup at 1.0 ns +13.3 ps against
-+6.1 ps (fabric-grt-hold-3); routed and through its ECO, timed flat only,
-it held 2,137 with flat setup +9.8 ps and flat hold +5.0 ps at FF
-(fabric-route-hold-1). It is not the layout of record: it has no final
-layout and no sign-off run.
+The fabric is therefore built with ``FABRIC_HOLD_AT_CAUSE = 1`` (the default
+at 1000 ps). Its chains visit their leaves from the latest clock arrival to
+the earliest, so that a step between leaves launches on the later edge;
+hold is repaired to 10 ps beyond the SDC's uncertainty, so that a step
+within one leaf needs no cell; the paths out of the tiles keep their margin
+by an early derate of 0.87 on the tiles' arcs in the flow only, since the
+tile's Liberty view reads such a path about 13 ps later than flat timing
+does; and the flow keeps the SDC's 10 ps of hold uncertainty at the tiles'
+clock pins, which its setup margin there had replaced. These are margins
+and an order of the flow, not constraints: sign-off, the views and the
+hand-off read the SDC alone.
+
+On the layout of record (fabric-route-13) the top holds 2,137 delay cells,
+119 of them on scan inputs (2,101 before), and flat timing at FF reads hold
++5.0 ps at worst, beyond the 10 ps of uncertainty, on a link input into a
+bridge (the fabric ECO's floor of 5 ps). The margins by class are: link
+inputs +5.0 ps, the bridges' own scan paths +5.1 ps, inside a tile +5.3 ps
+(the tile's own worst, a scan step between leaves), the local stages'
+scan paths +7.4 ps, the local stages into the tiles +10.2 ps, local inputs
++17.4 ps, out of the tiles +19.0 ps, local outputs +20.7 ps, tile to tile
++37.1 ps. The chains' scan wires are longer (routed wire 266,241 um
+against 225,392), and the sign-off power at the virus rose from 100.23 to
+100.69 mW at 850 MHz. Flat setup at 1.0 ns rose from +2.3 to +9.8 ps: the
+worst local input's port budget path now carries one hold cell (119.7 ps
+at SS) where the worst before carried three (330 ps) (make signoff of the
+fabric built with hold at its cause).
+
+The tile's chains are still ordered by leaf position (``SCAN_ORDER_BY_ARRIVAL
+= 0`` in the tile's build): in arrival order at global route the tile held
+111 delay cells on scan inputs against 222 and read hold +8.0 ps against
++7.7 (tile-grt-hold-1). It changes the tile's layout and its views, and is
+not in the layout of record.
 
 Test
 ====

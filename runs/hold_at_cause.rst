@@ -4,16 +4,16 @@ Fabric hold at its cause
 
 The review of release 1.0 asked that flat hold at FF be kept with margin
 and fixed at its cause, by clock arrival rather than blanket delay cells.
-This record reads where the delay cells of the layout of record are and
-why, and gives the global-route trials of a build that removes half of
-them at the cause. That build is not the layout of record: its ``make
-signoff`` did not run to the end (below), so the fabric of record is still
-built as before, and the build is the option ``FABRIC_HOLD_AT_CAUSE = 1``.
+This record reads where the delay cells of release 1.1's first layout are and
+why, and gives the trials of a build that removes half of them at the
+cause, the option ``FABRIC_HOLD_AT_CAUSE = 1``. Its first ``make signoff``
+did not run to the end (below); a second made it the layout of record
+(fabric-route-13).
 
 Where the delay cells are
 =========================
 
-Read from the final netlists of the layout of record (fabric-route-11,
+Read from the final netlists of release 1.1's first layout (fabric-route-11,
 tile-route-19) by following each delay cell's output to its loads, and
 timed in our flat timing at FF func with a slack read through each cell.
 
@@ -90,12 +90,12 @@ things in the fabric's 1.0 GHz build:
 4. The tiles' clock pins keep the SDC's 10 ps of hold uncertainty in the
    flow (``FABRIC_TILE_PIN_HOLD``). The flow's setup margin on the tiles'
    inputs is a pin uncertainty, and a pin's uncertainty replaces the
-   clock's for hold too: in the layout of record's build the flow timed
+   clock's for hold too: in fabric-route-11's build the flow timed
    hold into the tiles with none. Sign-off reads the SDC alone, so the
-   layout of record's sign-off is not touched by this; flat timing reads
+   sign-off of fabric-route-11 is not touched by this; flat timing reads
    the class into the tiles at +8.5 ps at FF.
 
-With the option off, the fabric's build is that of the layout of record:
+With the option off, the fabric's build is that of fabric-route-11:
 from fabric-route-11's placement on 8 threads, bbdfd9d's scripts wrote the
 same global-route database as fabric-route-11's (equal SHA-1 of
 ``5_1_grt.odb``).
@@ -119,7 +119,7 @@ ran with the scripts that commit bbdfd9d holds and the variables given.
      - Flat setup at 1.0 ns
      - Top's worst hold class at FF
    * - fabric-grt-reset-5
-     - layout of record's build
+     - fabric-route-11's build
      - 4,066; 2,108
      - +6.1 ps
      - +2.5 ps (out of the tiles)
@@ -186,7 +186,7 @@ stage, the sign-off command or the other own checks:
 
    * - Figure
      - fabric-route-hold-1
-     - layout of record
+     - fabric-route-11
    * - delay cells in the top (scan inputs behind one)
      - 2,137 (120)
      - 4,068 (2,108)
@@ -206,28 +206,32 @@ stage, the sign-off command or the other own checks:
 So at the routed stage the build halves the top's delay cells and gains
 7.5 ps of flat setup at 1.0 ns, and flat hold stays at the repair's floor
 of about 5 ps, now on a link input instead of inside a tile (the tile's own
-+5.3 ps step is still there). It has no final layout and no sign-off run.
++5.3 ps step is still there). The trial had no final stage and no sign-off
+run; fabric-route-13 (below) is the same build carried to the end.
 
 make signoff of the build
 =========================
 
-A ``make signoff SIGNOFF_RECORD=--record`` of the build (the same scripts
-with the option on by default) started at 09:55 UTC, beside the record run
-of 6e1069b, which was then finishing its layouts. At about 10:18, with the
-build's two detailed routers (15.4 and 10.6 GB) and the other run's
-sign-off on the machine (47 GB), the out-of-memory killer stopped both
-routers, and the run ended after 25 minutes. It was started again alone at
-11:36 and stopped at 11:38, since it could not end, with its release runs,
-before this work had to land. So the build has no routed layout and no
-sign-off run, and the layout of record is unchanged.
+A first ``make signoff SIGNOFF_RECORD=--record`` of the build (the same
+scripts with the option on by default) started at 09:55 UTC on 23
+December, beside the record run of 6e1069b, which was then finishing its
+layouts. At about 10:18, with the build's two detailed routers (15.4 and
+10.6 GB) and the other run's sign-off on the machine (47 GB), the
+out-of-memory killer stopped both routers, and the run ended after 25
+minutes. It was started again alone at 11:36 and stopped at 11:38, since it
+could not end, with its release runs, before that work had to land.
+
+Commit 790e5c1 then made the build the default at 1000 ps, and its ``make
+signoff`` ran alone on the machine from a clean clone: 129 minutes,
+tile-route-21 (the tile of record, unchanged) and fabric-route-13, all four
+levels SIGNOFF PASS and every own check passing, with the flat figures of
+fabric-route-hold-1 above (run record "make signoff of the fabric built
+with hold at its cause"). It is the layout of record from 73208cd on.
 
 Open
 ====
 
-- ``make signoff`` with ``FABRIC_HOLD_AT_CAUSE = 1`` as the default at
-  1.0 GHz, alone on the machine, then the release runs: the build has no
-  sign-off run (fabric-route-hold-1 was routed and timed flat only).
 - The tile's chains in the order by arrival (tile-grt-hold-1), with new
   committed views, and an order that also keeps steps within one branch of
-  the tree. The flat worst hold (+5.3 ps) is in the tile and is not moved
-  by the fabric's build.
+  the tree. The tile's own worst hold (+5.3 ps, a step from an earlier leaf
+  to a later one inside tile 1) is not moved by the fabric's build.

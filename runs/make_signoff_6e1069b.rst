@@ -94,3 +94,10 @@ Release runs
 The release runs of 14fcf6f (release-tile-6, release-tile_1ghz-2,
 release-fabric-7, release-fabric_1ghz-3, all SIGNOFF PASS) judged these same
 databases, and were not run again.
+
+Later
+=====
+
+From commit 73208cd on, the layout of record has the fabric built with hold
+at its cause (fabric-route-13) on the same tile; run record "make signoff
+of the fabric built with hold at its cause".

@@ -647,8 +647,8 @@ macros. A dash means the stage does not give the figure.
      - 6e1069b
      - fabric
      - GDS at 1.000 ns in the same ``make signoff``, built in one run; the
-       same ``6_final.odb`` as fabric-route-11 (equal SHA-1), layout of
-       record
+       same ``6_final.odb`` as fabric-route-11 (equal SHA-1), then the
+       layout of record
      - \+0.0275 (signoff-fabric-12, link_clk), +0.0226
        (signoff-fabric_1ghz-6, clk); +0.0023 flat at 1.0 ns
      - 0
@@ -656,6 +656,32 @@ macros. A dash means the stage does not give the figure.
      - 0
      - 0 (router, 12 passes); 0 (signoff drc)
      - 5,876.0
+   * - tile-route-21
+     - 790e5c1
+     - tile
+     - GDS at 1.000 ns in ``make signoff`` from a clean checkout; the same
+       ``6_final.odb`` as tile-route-19 (equal SHA-1), layout of record
+     - \+0.0102 (signoff-tile_1ghz-7), +0.0799 (signoff-tile-14)
+     - 0
+     - \+0.0053 (signoff, FF)
+     - 0
+     - 0 (router, 7 passes); 0 (signoff drc)
+     - 3,758.7
+   * - fabric-route-13
+     - 790e5c1
+     - fabric
+     - GDS at 1.000 ns in the same ``make signoff``, built with hold at its
+       cause (FABRIC_HOLD_AT_CAUSE=1, now the default): 2,137 delay cells
+       in the top (4,068 in fabric-route-11), 119 on scan inputs; flat hold
+       at FF +5.0 ps. The router's violations by pass and the ECO's lines
+       equal fabric-route-hold-1's; layout of record
+     - \+0.0318 (signoff-fabric-13, link_clk), +0.0288
+       (signoff-fabric_1ghz-7, clk); +0.0098 flat at 1.0 ns
+     - 0
+     - \+0.0050 (signoff, FF)
+     - 0
+     - 0 (router, 7 passes); 0 (signoff drc)
+     - 5,773.9
 
 Records
 =======
@@ -685,3 +711,4 @@ Records
 - `make signoff with the reset into the tiles mended <make_signoff_9e66923.rst>`_
 - `make signoff of the layout of record from a clean checkout <make_signoff_6e1069b.rst>`_
 - `Fabric hold at its cause <hold_at_cause.rst>`_
+- `make signoff of the fabric built with hold at its cause <make_signoff_790e5c1.rst>`_

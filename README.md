@@ -9,48 +9,43 @@ south, east, west, local) carrying 48-bit single-flit spike packets over
 credit links with a normal and an escape virtual channel, and forks each
 packet to the outputs that its group table names.
 
-![Routed fabric, eight tiles with their bridges and local stages (fabric-route-11, make signoff at commit 9e66923)](runs/fabric_route_11.png)
+![Routed fabric, eight tiles with their bridges and local stages (fabric-route-13, make signoff at commit 790e5c1)](runs/fabric_route_13.png)
 
-The routed tile of record (tile-route-19, the same database as
-tile-route-18): [runs/tile_route_18.png](runs/tile_route_18.png).
+The routed tile of record (tile-route-21, the same database as
+tile-route-18 and tile-route-19): [runs/tile_route_18.png](runs/tile_route_18.png).
 
 ## Release 1.1
 
-Release 1.1 is the design at commit 14fcf6f. It adds a 1.0 GHz speed grade
+Release 1.1 is the design at commit 73208cd. It adds a 1.0 GHz speed grade
 of `clk`: one layout, built at 1.000 ns, is judged by levels `tile` and
 `fabric` at 850 MHz and by `tile_1ghz` and `fabric_1ghz` at 1.0 GHz, on the
 same GDS, netlists and benches. All four levels are SIGNOFF PASS on it, and
 our own checks pass at both grades, flat timing included. `link_clk` stays
 at 1.000 ns and scan shift at 100 MHz.
 
-The record ([runs/make_signoff_9e66923.rst](runs/make_signoff_9e66923.rst))
-comes from two `make signoff SIGNOFF_RECORD=--record` runs in one folder. The
-first, from a clean checkout of 756d9cb, built both levels from the RTL to
-GDS (tile-route-19, the same database as tile-route-18, and
-fabric-route-10); its tile levels and our flat timing passed, and the
-fabric's sign-off failed on two items that the fabric's ECO now mends. The
-second, at 9e66923, ran the fabric's ECO and final stages again from that
-run's routed database from before the ECO (fabric-route-11) and then every
-sign-off run and own check: SIGNOFF PASS at `tile` (signoff-tile-12),
-`tile_1ghz` (signoff-tile_1ghz-5), `fabric` (signoff-fabric-11) and
-`fabric_1ghz` (signoff-fabric_1ghz-5). 14fcf6f adds that run's `runs/signoff.csv`
-and IR tables and nothing a build reads. `signoff run --release` then passed on all four levels at 14fcf6f in the
-same folder: release-tile-6 (SIGNOFF PASS, 28 checks), release-tile_1ghz-2
-(28), release-fabric-7 (29) and release-fabric_1ghz-3 (29); the first two
-fabric release runs stopped on an error, since they read the tile's report
-while the tile's release run was rewriting it, and ran again in folders of
-their own.
+The record ([runs/make_signoff_790e5c1.rst](runs/make_signoff_790e5c1.rst))
+is one `make signoff SIGNOFF_RECORD=--record` from a clean checkout of
+790e5c1, alone on the machine, 129 minutes. It built both levels from the
+RTL to GDS, the fabric with hold fixed at its cause (chains that step from
+later clock leaves to earlier ones, and hold repaired to 10 ps; see Hold at
+its cause below): tile-route-21, the same `6_final.odb` as tile-route-19 by
+SHA-1, and fabric-route-13. SIGNOFF PASS at `tile` (signoff-tile-14),
+`tile_1ghz` (signoff-tile_1ghz-7), `fabric` (signoff-fabric-13) and
+`fabric_1ghz` (signoff-fabric_1ghz-7), and every own check passed. 73208cd
+adds that run's `runs/signoff.csv` and IR tables and nothing a build reads.
+`signoff run --release` then passed on all four levels at 73208cd in the
+same folder, each level with a folder of its own: release-tile-7
+(SIGNOFF PASS, 28 checks), release-tile_1ghz-3 (28), release-fabric-8 (29)
+and release-fabric_1ghz-4 (29).
 
-One clean `make signoff SIGNOFF_RECORD=--record` of 6e1069b, whose build
-inputs are those of 9e66923 and 14fcf6f, then built the layout of record in
-a single run of 133 minutes
-([runs/make_signoff_6e1069b.rst](runs/make_signoff_6e1069b.rst)): the
-tile's and the fabric's `6_final.odb` equal those of tile-route-19 and
-fabric-route-11 by SHA-1 (so tile-route-20 and fabric-route-12 are the same
-layouts), the four levels are SIGNOFF PASS again (signoff-tile-13,
-signoff-tile_1ghz-6, signoff-fabric-12, signoff-fabric_1ghz-6) with
-`runs/signoff.csv` coming out unchanged, and every own check passed with
-the same figures. The release runs of 14fcf6f judged these databases.
+The first layout of release 1.1 (tile-route-19 and fabric-route-11, release
+commit 14fcf6f, release runs release-tile-6, release-tile_1ghz-2,
+release-fabric-7 and release-fabric_1ghz-3, all SIGNOFF PASS) had the same
+tile and a fabric whose hold repair put a delay cell on most scan steps
+([runs/make_signoff_9e66923.rst](runs/make_signoff_9e66923.rst)); one clean
+`make signoff` of 6e1069b built it again byte for byte
+([runs/make_signoff_6e1069b.rst](runs/make_signoff_6e1069b.rst)).
+`FABRIC_HOLD_AT_CAUSE=0` still builds it.
 
 The layout before it, from one clean `make signoff` at 05eef88
 (tile-route-18 and fabric-route-9, release runs at c222dc6 all PASS;
@@ -99,14 +94,33 @@ level up the tree, and the flow (not sign-off) charges every path into a
 tile 90 ps of setup margin for what the view leaves out (specification,
 Reset into the tiles; trials fabric-grt-reset-1 to -5).
 
+### Hold at its cause
+
+The fabric of release 1.1's first layout held 4,068 delay cells, 13% of
+its top's cells, most of them on scan steps: 1,606 on steps between flops
+of one clock leaf, which have 14.8 ps of hold by themselves against the
+flow's 15 ps margin, and 500 on steps from an earlier clock leaf to a later
+one, since the chains were ordered by position
+([runs/hold_at_cause.rst](runs/hold_at_cause.rst)). The fabric now builds
+with `FABRIC_HOLD_AT_CAUSE=1` (the default at 1000 ps): its chains step
+from later clock leaves to earlier ones, hold is repaired to 10 ps beyond
+the SDC's 10 ps of hold uncertainty, the tiles' early arcs are derated 0.87
+in the flow only so that paths out of the tiles keep their margin, and the
+flow keeps the SDC's hold uncertainty at the tiles' clock pins. In
+fabric-route-13 the top holds 2,137 delay cells, 119 of them on scan
+inputs (2,101 before); flat hold at FF is +5.0 ps at worst (a link input,
+the ECO's floor), beyond the 10 ps of uncertainty, and flat setup at
+1.0 ns rose from +2.3 to +9.8 ps. The tile's chains are still ordered by
+position (see Open).
+
 ## Targets and results
 
-Figures of the layout of record come from the second make signoff of the
-record, at 9e66923 (signoff-tile-12, signoff-tile_1ghz-5, signoff-fabric-11,
-signoff-fabric_1ghz-5 and the own checks of the same run), unless the Run
-column says otherwise; the clean make signoff of 6e1069b repeated every one
-of them. Both columns judge the same layout; limits that
-differ by grade are given for both.
+Figures of the layout of record come from the make signoff of the record,
+at 790e5c1 (signoff-tile-14, signoff-tile_1ghz-7, signoff-fabric-13,
+signoff-fabric_1ghz-7 and the own checks of the same run), unless the Run
+column says otherwise. The tile's figures are those of the earlier records
+too, since the tile's database is the same. Both columns judge the same
+layout; limits that differ by grade are given for both.
 
 | Target (specification) | Limit | 850 MHz | 1.0 GHz | Run |
 |---|---|---|---|---|
@@ -114,24 +128,24 @@ differ by grade are given for both.
 | Hop latency without contention | at most 5 cycles | 2 cycles | 2 cycles | tile_tb test=latency |
 | Cluster stream through the local stage | 1.0 flit per cycle | 1.000 | 1.000 | fabric_tb test=stream |
 | Power virus | every connected output busy every cycle, every payload bit toggled | 0 idle output-cycles of 64,000; every payload bit inverted at all 12 exits | the same | fabric_tb test=virus |
-| Tile outline | at most 6,912 um2 | 83.106 x 83.160 um, 6,911.1 um2 | same layout | tile-route-19 |
-| Fabric outline | at most 90,000 um2 | 450 x 200 um, 90,000 um2, bumps centred | same layout | fabric-route-11 |
-| Tile cells | 52,000 ceiling (26,000 planned) | 23,286 logic cells, 3,966 flops | same layout | signoff-tile-12 |
-| Tile routing, DRC, LVS | clean | 0 router violations after 7 passes and the ECO stage; no DRC marker outside the stock classes; LVS clean | the same | tile-route-19, tile runs |
+| Tile outline | at most 6,912 um2 | 83.106 x 83.160 um, 6,911.1 um2 | same layout | tile-route-21 |
+| Fabric outline | at most 90,000 um2 | 450 x 200 um, 90,000 um2, bumps centred | same layout | fabric-route-13 |
+| Tile cells | 52,000 ceiling (26,000 planned) | 23,286 logic cells, 3,966 flops | same layout | signoff-tile-14 |
+| Tile routing, DRC, LVS | clean | 0 router violations after 7 passes and the ECO stage; no DRC marker outside the stock classes; LVS clean | the same | tile-route-21, tile runs |
 | Tile setup at SS, hold at FF | not negative | +79.9 ps, +5.3 ps | +10.2 ps, +5.3 ps | tile runs |
 | Tile slew, capacitance | within the Liberty limits | met | met | tile runs |
 | Tile clock skew, clock pin slew | 80 ps, 60 ps at TT | 29.1 ps (sign-off), 35.1 ps at SS and 27.0 ps at FF (own script); slew at most 27.0 ps | the same | tile runs, tile-clock-check |
-| SLVT share | at most 35% | tile 1.0% (269 of 26,212 cells), fabric top 11.6% (3,535 of 30,547) | same layout | slvt-share |
+| SLVT share | at most 35% | tile 1.0% (269 of 26,212 cells), fabric top 12.0% (3,528 of 29,390) | same layout | slvt-share |
 | Tile power at the workload, SS | none | 10.29 mW | 12.03 mW | tile runs |
 | Tile static IR drop at virus power | 0.64% (0.8% at 1.25 times) | 0.413% worst rail | 0.484% worst rail | tile runs |
-| Fabric routing, DRC, LVS | clean | 0 router violations after 12 passes and the ECO stage; no DRC marker outside the stock classes; LVS clean | the same | fabric-route-11, fabric runs |
-| Fabric setup and hold, tiles as Liberty views | not negative | setup +27.5 ps at SS (link_clk), hold +5.7 ps at FF, in func and shift | setup +27.5 ps (link_clk), +22.6 ps in clk; hold +5.7 ps | fabric runs |
-| Fabric flat timing (every tile by its netlist and SPEF) | not negative | setup +27.5 ps at SS func, hold +5.3 ps at FF and +23.2 ps at SS, in both modes | setup +2.3 ps at SS func (a local input's port budget); reset into the tiles +40.3 ps; hold as at 850 MHz | flat-timing |
-| Tile to tile through the channel, flat (port split) | not negative | +319.8 ps | +143.8 ps | flat-timing |
-| Fabric clock skew, flat | 100 ps | clk 83.1 ps at SS, 59.5 ps at FF; link_clk 37.6 ps and 33.3 ps | the same | flat-timing |
-| Fabric power at the virus, SS | none | 100.23 mW (each tile at its run's 10.29 mW); flat 87.62 mW, sustained workload 76.31 mW | 116.75 mW (12.03 mW a tile); flat 101.86 mW, sustained 88.57 mW | fabric runs, fabric-power |
-| Fabric static IR drop of the top | 1.76% at virus power | 1.144% worst rail | 1.336% worst rail (VDD at u_tile4) | fabric runs |
-| Static IR drop at 1.25 times virus power, each placed tile | 3% a rail | VDD 1.927% (u_tile4), VSS 1.762% (u_tile7); the top's own cells at most 1.074% | VDD 2.253% (u_tile4), VSS 2.061% (u_tile7); top's own cells at most 1.257% | ir-tiles ([doc/ir_drop.rst](doc/ir_drop.rst)) |
+| Fabric routing, DRC, LVS | clean | 0 router violations after 7 passes and the ECO stage; no DRC marker outside the stock classes; LVS clean | the same | fabric-route-13, fabric runs |
+| Fabric setup and hold, tiles as Liberty views | not negative | setup +31.8 ps at SS (link_clk), hold +5.0 ps at FF, in func and shift | setup +28.8 ps (clk); hold +5.0 ps | fabric runs |
+| Fabric flat timing (every tile by its netlist and SPEF) | not negative | setup +31.8 ps at SS func, hold +5.0 ps at FF and +25.4 ps at SS, in both modes | setup +9.8 ps at SS func (a local input's port budget); reset into the tiles +49.3 ps; hold as at 850 MHz | flat-timing |
+| Tile to tile through the channel, flat (port split) | not negative | +320.0 ps | +144.0 ps | flat-timing |
+| Fabric clock skew, flat | 100 ps | clk 80.8 ps at SS, 59.6 ps at FF; link_clk 37.3 ps and 32.3 ps | the same | flat-timing |
+| Fabric power at the virus, SS | none | 100.69 mW (each tile at its run's 10.29 mW); flat 88.01 mW, sustained workload 76.54 mW | 117.29 mW (12.03 mW a tile); flat 102.32 mW, sustained 88.83 mW | fabric runs, fabric-power |
+| Fabric static IR drop of the top | 1.76% at virus power | 1.147% worst rail | 1.340% worst rail (VDD at u_tile4) | fabric runs |
+| Static IR drop at 1.25 times virus power, each placed tile | 3% a rail | VDD 1.931% (u_tile4), VSS 1.764% (u_tile7); the top's own cells at most 1.064% | VDD 2.257% (u_tile4), VSS 2.064% (u_tile7); top's own cells at most 1.246% | ir-tiles ([doc/ir_drop.rst](doc/ir_drop.rst)) |
 | Scan shift | every chain shifts | tile 4 chains over 1,248 cycles; fabric 36 chains over 3,017 cycles | scan shift stays at 100 MHz | scan-tile, scan-fabric |
 
 The DRC deck ran on the windows that sign-off draws, and ASAP7 has no LVS
@@ -148,20 +162,26 @@ Closed:
   above. `runs/signoff.csv` holds the figures of the run of record at each
   level and grade. `signoff/pending` is empty.
 - Flat timing at 1.0 ns: the reset from the top's leaves into the tiles,
-  -12.8 ps on the layout before, reads +40.3 ps at worst; the fabric's flow
-  now sees every path into a tile with a margin for what the tile's Liberty
+  -12.8 ps on fabric-route-9, reads +49.3 ps at worst; the fabric's flow
+  sees every path into a tile with a margin for what the tile's Liberty
   view leaves out (specification, Reset into the tiles).
 - The tile's slew misses at 1.0 GHz, by the ECO's load split and driver Vt
   swaps, which move no wire but the split net's and those over its new cell.
-- `make signoff` from a clean checkout reproduces the layout of record and
-  its figures (6e1069b, 133 minutes on 15 cores).
-- Flat hold at FF: +5.3 ps on the layout of record (+3.6 ps on release 1.0's
-  layout), inside tile 1, equal to the tile's own hold. Flat timing now
-  prints each class's worst hold path at FF: the local stage into the tiles
-  (release 1.0's worst) +8.5 ps, out of the tiles +11.1 ps, tile to tile
-  +36.9 ps, the top's own scan paths +5.7 ps (bridges) and +6.5 ps (local
-  stages), link inputs +6.0 ps. The layout of record has no change to the
-  clock arrivals for hold (see Open).
+- `make signoff` from a clean checkout builds the layout of record and its
+  figures (790e5c1, 129 minutes on 15 cores); the first layout of release
+  1.1 was built again byte for byte the same way (6e1069b, 133 minutes).
+- Flat hold at FF at its cause in the fabric top: the chains step from later
+  clock leaves to earlier ones and the repair's margin sits on the SDC's
+  uncertainty instead of beyond a scan step's own hold, so the top holds
+  2,137 delay cells (119 on scan inputs) where it held 4,068 (2,101), and
+  flat setup at 1.0 ns gained 7.5 ps. Flat hold at FF is +5.0 ps at worst,
+  beyond the SDC's 10 ps of hold uncertainty, on a link input
+  (row0_east_in_valid), at the ECO's 5 ps floor (+5.3 ps on the first
+  layout of release 1.1, +3.6 ps on release 1.0's). By class at FF: link
+  inputs +5.0 ps, the bridges' own scan paths +5.1 ps, the local stages
+  +7.4 ps, the local stage into the tiles (release 1.0's worst) +10.2 ps,
+  out of the tiles +19.0 ps, tile to tile +37.1 ps; inside tile 1 a scan
+  step stays at +5.3 ps, the tile's own hold (see Open).
 - Release 1.0, and `make signoff` with the final stages guarded from a clean
   checkout of 22b15f4 ([runs/make_signoff_22b15f4.rst](runs/make_signoff_22b15f4.rst)).
 - Specification, interface, design review (with rows G1 to G3 of the 1.0 GHz
@@ -195,7 +215,8 @@ Closed:
   In the run of record the tile's split one net's loads, swapped 13 cells to
   SLVT before its routes and 20 after (9 for setup, 11 slew drivers), and the
   fabric's connected the reset drivers' supply pins, gave 3 drivers near the
-  slew limit their SLVT twins and put 2 delay cells in for hold.
+  slew limit their SLVT twins and put 10 delay cells in for hold where
+  its extraction read -1.4 to +4.3 ps, under its floor of 5 ps.
 - Timing exceptions, each counted by endpoints in the specification (Timing
   budgets, Timing exceptions). The 1.0 GHz grade adds none.
 - Hand-off views (`make handoff`): GDS, LEF with the M6 bands open, Liberty
@@ -205,30 +226,15 @@ Closed:
 
 Open:
 
-- The finding on flat hold asked for a fix at the cause, by clock arrival,
-  not blanket delay cells. The layout of record's margin is +5.3 ps flat,
-  set by a scan step between two clock leaves inside tile 1 (the later leaf
-  captures), and the top's classes are +5.7 ps and more. Its fabric top
-  holds 4,068 delay cells, 13% of its cells: 1,606 on scan steps between
-  flops of one clock leaf, which have 14.8 ps of hold by themselves against
-  the flow's 15 ps margin, 500 on steps from an earlier leaf to a later one,
-  and the rest on port inputs and logic
-  ([runs/hold_at_cause.rst](runs/hold_at_cause.rst)). A build of the fabric
-  that fixes both causes (`FABRIC_HOLD_AT_CAUSE=1`: chains that step from
-  later leaves to earlier ones, hold repaired to 10 ps, the tiles' early
-  arcs derated in the flow so that paths out of the tiles keep their
-  margin) held 2,127 delay cells at global route, with flat setup at 1.0 ns
-  +13.3 ps against +6.1 and the top's hold classes at +8.4 ps and more
-  (fabric-grt-hold-3); routed and through its ECO (fabric-route-hold-1,
-  timed flat only) it held 2,137, with flat setup +9.8 ps against +2.3 and
-  flat hold +5.0 ps at FF on a link input, at the repair's floor. Its
-  `make signoff` did not run to the end (the
-  out-of-memory killer stopped its routers beside the record run, and there
-  was no time to run it again), so it is not the layout of record and is
-  not signed off. Still to do: its `make signoff` alone on the machine and
-  the release runs, and the tile's chains in the same order
-  (tile-grt-hold-1: 111 delay cells on scan inputs against 222), which
-  needs new tile views first.
+- The tile's chains are still ordered by clock leaf in the order of the
+  leaves' positions, so about half of a tile's steps between leaves go from
+  an earlier leaf to a later one, and the tile's worst hold, +5.3 ps at FF
+  (in tile 1 flat), is such a step. In a global-route trial with the
+  chains in arrival order (tile-grt-hold-1) the tile held 111 delay cells
+  on scan inputs against 222 and hold rose from +7.7 to +8.0 ps at global
+  route. It changes the tile's layout, so its views must be built and
+  committed before the fabric builds on them, and then both levels signed
+  off again; it is not in the layout of record.
 
 These limits and weaknesses are known:
 
@@ -261,16 +267,16 @@ These limits and weaknesses are known:
   timing did on the reset (+67.1 against -12.8 ps on fabric-route-9). The
   fabric's flow carries a 90 ps margin for it; flat timing is the check
   that binds such paths.
-- Flat setup at 1.0 ns is +2.3 ps, on a local input's port budget path
-  into local stage 5 (the fabric's own sign-off reads +22.6 ps there). 330
-  ps of it at SS are three hold delay cells, where the port's hold reads
-  +84.4 ps flat at FF; one cell (34 ps at FF) would leave about +8 ps.
-- In the layout of record's build the flow's setup margin on the tiles'
-  clock pins, a pin uncertainty, also replaced the SDC's 10 ps of hold
-  uncertainty there with none, so the fabric's repair timed hold into the
-  tiles 10 ps short. Sign-off and flat timing read the SDC alone and pass
-  (into the tiles +8.5 ps flat at FF); `FABRIC_TILE_PIN_HOLD`, part of the
-  hold build above, mends the flow.
+- Flat setup at 1.0 ns is +9.8 ps, on a local input's port budget path
+  into local stage 4 (local4_peer_ready; the fabric's own sign-off reads
+  +28.8 ps there), and 119.7 ps of it at SS is one hold delay cell.
+- In the build of release 1.1's first layout the flow's setup margin on
+  the tiles' clock pins, a pin uncertainty, also replaced the SDC's 10 ps
+  of hold uncertainty there with none, so that fabric's repair timed hold
+  into the tiles 10 ps short; sign-off and flat timing, which read the SDC
+  alone, passed (+8.5 ps flat at FF). The layout of record's build keeps
+  the hold uncertainty at those pins (`FABRIC_TILE_PIN_HOLD`), and reads
+  +10.2 ps flat there.
 - Dynamic IR drop and electromigration are not analysed, and glitch power is
   left out, since the power runs' activity comes from simulations without
   cell delays ([doc/ir_drop.rst](doc/ir_drop.rst)).
@@ -321,7 +327,7 @@ Other targets:
 | `make fabric-cts`, `make fabric-grt`, `make fabric-route`, `make fabric-eco`, `make fabric-final`, `make fabric-views`, `make fabric-pictures` | the fabric's later stages, its views and its layout picture |
 | `make tile-clock-check`, `make slvt-share`, `make flat-timing`, `make ir-tiles`, `make port-toggles` | skew, SLVT share, flat timing, per-tile IR against the specification, and the toggle rates at every placed tile's ports against the tile's own power run |
 | `make tile-views-commit` | copies the tile's abstract and Liberty from `make tile-views` into `flow/tile/views` |
-| `make signoff` | both levels to GDS, the sign-off command on all four levels (both grades), our own checks at both grades and the hand-off (133 minutes on 15 cores from a clean checkout of 6e1069b, outside CI; it needs about 30 GB of memory while both levels route, so two at once do not fit in 47 GB) |
+| `make signoff` | both levels to GDS, the sign-off command on all four levels (both grades), our own checks at both grades and the hand-off (129 minutes on 15 cores from a clean checkout of 790e5c1, outside CI; it needs about 30 GB of memory while both levels route, so two at once do not fit in 47 GB) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`, read back, with `MANIFEST.txt` |
 | `make ir-report` | regenerates the tables of `doc/ir_drop.rst` from both sign-off runs |
 | `make fabric-pin-report` | pin groups and wire by layer of the routed fabric, for the integration notes |
