@@ -1196,10 +1196,11 @@ at SS) where the worst before carried three (330 ps) (make signoff of the
 fabric built with hold at its cause).
 
 The tile's chains are still ordered by leaf position (``SCAN_ORDER_BY_ARRIVAL
-= 0`` in the tile's build): in arrival order at global route the tile held
-111 delay cells on scan inputs against 222 and read hold +8.0 ps against
-+7.7 (tile-grt-hold-1). It changes the tile's layout and its views, and is
-not in the layout of record.
+= 0`` in the tile's build). Built whole in arrival order (tile-route-hold-1,
+a trial) the tile held 111 delay cells on scan inputs against 224, with
+hold +5.4 ps against +5.3, setup at 1.0 GHz +8.6 ps against +10.2, and 14
+pins over the slew limit, so it is not in the layout of record (run record
+"Fabric hold at its cause").
 
 Test
 ====

@@ -228,10 +228,53 @@ levels SIGNOFF PASS and every own check passing, with the flat figures of
 fabric-route-hold-1 above (run record "make signoff of the fabric built
 with hold at its cause"). It is the layout of record from 73208cd on.
 
+The tile's chains in arrival order
+==================================
+
+tile-route-hold-1 is the tile's whole flow at 73208cd with
+``SCAN_ORDER_BY_ARRIVAL=1`` on 7 threads, as ``make signoff`` runs it, in a
+clean clone of its own beside the release runs. It routed in 7 passes
+(10,688, 1,943, 1,411, 31, 5, 5, 0 violations), and its ECO ended at setup
++8.6 ps and hold +5.4 ps at 1.0 GHz, with 15 slew misses by its own
+extraction: its Vt swap after the routes gave 9 drivers their SLVT twins
+and kept two, one of them already an SLVT BUFx8 (net4011, 308 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-route-hold-1
+     - tile-route-21 (of record)
+   * - delay cells (on scan inputs)
+     - 368 (111)
+     - 485 (224)
+   * - setup at 1.0 GHz, hold at FF, by sign-off's timing
+     - \+8.6 ps, +5.4 ps
+     - \+10.2 ps, +5.3 ps
+   * - slew over the 0.32 ns limit
+     - 14 pins at SS, 15 at FF (0.3467 ns at SS on ``_35407_/B1``)
+     - none
+   * - flat with fabric-route-13 at 1.0 ns: setup at SS, hold at FF
+     - \+6.3 ps, +5.0 ps
+     - \+9.8 ps, +5.0 ps
+
+The tile figures are from ``signoff run signoff/tile_1ghz.toml --only
+slack,electrical,clocks`` (slack and clocks pass, electrical fails; a run
+with ``--only`` is no sign-off), and the flat ones from ``make
+flat-timing`` with that tile's netlist and SPEF and fabric-route-13, which
+was built on the committed views of the tile of record; both modes passed
+at both corners. So the order by arrival halves the tile's delay cells on
+scan inputs, but moves the tile's own hold by 0.1 ps, costs 1.6 ps of
+setup at 1.0 GHz and puts 14 pins over the slew limit, and the flat hold
+stays at the link input's +5.0 ps. It is not taken into the layout of
+record.
+
 Open
 ====
 
-- The tile's chains in the order by arrival (tile-grt-hold-1), with new
-  committed views, and an order that also keeps steps within one branch of
-  the tree. The tile's own worst hold (+5.3 ps, a step from an earlier leaf
-  to a later one inside tile 1) is not moved by the fabric's build.
+- The tile's chains in the order by arrival: tile-route-hold-1 (above)
+  needs its slew miss mended before it can be judged at sign-off, and then
+  new committed views and a new build of the fabric; an order that also
+  keeps steps within one branch of the tree is not tried. The tile's own
+  worst hold (+5.3 ps, a step from an earlier leaf to a later one inside
+  tile 1) is not moved by the fabric's build.

@@ -682,6 +682,24 @@ macros. A dash means the stage does not give the figure.
      - 0
      - 0 (router, 7 passes); 0 (signoff drc)
      - 5,773.9
+   * - tile-route-hold-1
+     - 73208cd with SCAN_ORDER_BY_ARRIVAL=1 (trial)
+     - tile
+     - the tile's whole flow at 1.000 ns on 7 threads with its chains in
+       arrival order (``make tile-views SCAN_ORDER_BY_ARRIVAL=1``), routed
+       in 7 passes and through the ECO and final stage: 368 delay cells
+       against 485, 111 on scan inputs against 224. Judged by
+       ``signoff run --only slack,electrical,clocks`` at tile_1ghz (no
+       sign-off): slack and clocks pass, electrical fails on 14 to 15 pins
+       over the slew limit (0.3467 ns at SS against 0.32). Flat with
+       fabric-route-13 (built on the committed views): setup at 1.0 ns
+       +6.3 ps, hold at FF +5.0 ps (the same link input)
+     - \+0.0086 (1.0 GHz)
+     - 0
+     - \+0.0054 (FF)
+     - 0
+     - 0 (router)
+     - not read
 
 Records
 =======

@@ -171,8 +171,9 @@ Closed:
   figures (790e5c1, 129 minutes on 15 cores); the first layout of release
   1.1 was built again byte for byte the same way (6e1069b, 133 minutes).
 - Flat hold at FF at its cause in the fabric top: the chains step from later
-  clock leaves to earlier ones and the repair's margin sits on the SDC's
-  uncertainty instead of beyond a scan step's own hold, so the top holds
+  clock leaves to earlier ones, and hold is repaired to 10 ps instead of 15
+  beyond the SDC's uncertainty, so that a step within one clock leaf (14.8
+  ps by itself) needs no delay cell; the top holds
   2,137 delay cells (119 on scan inputs) where it held 4,068 (2,101), and
   flat setup at 1.0 ns gained 7.5 ps. Flat hold at FF is +5.0 ps at worst,
   beyond the SDC's 10 ps of hold uncertainty, on a link input
@@ -229,12 +230,14 @@ Open:
 - The tile's chains are still ordered by clock leaf in the order of the
   leaves' positions, so about half of a tile's steps between leaves go from
   an earlier leaf to a later one, and the tile's worst hold, +5.3 ps at FF
-  (in tile 1 flat), is such a step. In a global-route trial with the
-  chains in arrival order (tile-grt-hold-1) the tile held 111 delay cells
-  on scan inputs against 222 and hold rose from +7.7 to +8.0 ps at global
-  route. It changes the tile's layout, so its views must be built and
-  committed before the fabric builds on them, and then both levels signed
-  off again; it is not in the layout of record.
+  (in tile 1 flat), is such a step. The tile built whole with its chains in
+  arrival order (tile-route-hold-1, a trial) held 111 delay cells on scan
+  inputs against 224, but its hold rose only to +5.4 ps, setup at 1.0 GHz
+  fell from +10.2 to +8.6 ps, and 14 pins went over the slew limit
+  (0.3467 ns against 0.32), so it is not the layout of record
+  ([runs/hold_at_cause.rst](runs/hold_at_cause.rst)). Taking it needs the
+  slew mended, new committed tile views and both levels built and signed
+  off again.
 
 These limits and weaknesses are known:
 
@@ -308,8 +311,9 @@ idle machine, in 17 minutes at 39fc0be on an otherwise idle machine, and
 in 59 minutes at 765d027 (the tile flow at 1.0 GHz) at nice 19 beside the
 make signoff of the run of record, in 15 minutes at 0baeb3d beside the
 fabric's two release runs, and in 34 minutes at 9e66923 at nice 19 beside
-the second make signoff of the record, and in 17 minutes at 2c4f56b
-beside a detailed route of the fabric.
+the second make signoff of the record, in 17 minutes at 2c4f56b
+beside a detailed route of the fabric, and in 16 minutes at 05fbc5c beside
+a detailed route of the tile.
 
 Other targets:
 
