@@ -3,7 +3,8 @@
 // on the normal VC: a 2-entry holding buffer and its own count of the tile's normal credits let it grant
 // the cluster 6 normal credits, so the cluster can send one flit per cycle through the longer loop.
 // Escape flits and escape credits pass through registered. Both sides see one ready view, which drops
-// when either side drops and stays low for at least READY_HOLD cycles.
+// when either side drops and stays low for at least READY_HOLD cycles. A register toward one side is
+// loaded only while that side's direction is up, so nothing leaves toward a side whose direction is down.
 module local_stage #(
   parameter int READY_HOLD = 16
 ) (
@@ -166,7 +167,7 @@ module local_stage #(
     if (!rst_n) begin
       cluster_in_credit_q <= '0;
     end else begin
-      cluster_in_credit_q <= {tile_out_credit[1], normal_credit_next};
+      cluster_in_credit_q <= {cluster_up & tile_out_credit[1], normal_credit_next};
     end
   end
 
@@ -208,15 +209,21 @@ module local_stage #(
   assign tile_out_flit = tile_out_flit_q;
 
   // Tile to cluster
+  // What the tile sends while the cluster's direction is down is dropped, and the cluster's credits
+  // pass to the tile only while the tile's direction is up.
   logic        cluster_load_clk;
   logic        cluster_out_valid_q;
   logic        cluster_out_vc_q;
   logic [47:0] cluster_out_flit_q;
   logic [1:0]  tile_in_credit_q;
 
+  logic cluster_send;
+
+  assign cluster_send = cluster_up & tile_in_valid;
+
   clock_gate u_cluster_load_gate (
     .clk         (clk),
-    .enable      (tile_in_valid | ~rst_n),
+    .enable      (cluster_send | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (cluster_load_clk)
   );
@@ -236,8 +243,8 @@ module local_stage #(
       cluster_out_valid_q <= 1'b0;
       tile_in_credit_q <= '0;
     end else begin
-      cluster_out_valid_q <= tile_in_valid;
-      tile_in_credit_q <= cluster_out_credit;
+      cluster_out_valid_q <= cluster_send;
+      tile_in_credit_q <= {2{tile_up}} & cluster_out_credit;
     end
   end
 
