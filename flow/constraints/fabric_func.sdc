@@ -65,12 +65,11 @@ set_input_delay {*}$link_outside -min 0 $link_scan_inputs
 set_output_delay {*}$link_outside -max 400 $link_scan_outputs
 set_output_delay {*}$link_outside -min 0 $link_scan_outputs
 
-# scan_en is held low in the functional mode and changes only between test
-# modes, and the shift mode times it against the scan clock. Here it is
-# bounded like an asynchronous input, because it reaches every scan flop and
-# clock gate of both domains and all eight tiles, and a budget of a fraction
-# of a cycle would only size a tree for a transition that never happens at
-# speed.
+# scan_en stays low in the functional mode. Its step between shift and
+# capture is timed against the scan clock in the shift mode, so here it is
+# only bounded like an asynchronous input. A budget of a fraction of this
+# clock would size its tree, which reaches every scan flop and clock gate of
+# both clocks and the eight tiles, for a step that never happens at speed.
 set_input_delay -clock clk -max 0 [get_ports scan_en]
 set_input_delay -clock clk -min 0 [get_ports scan_en]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]

@@ -6,9 +6,10 @@ create_clock -name link_clk -period 10000 [get_ports link_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# Shift holds scan_en high. The resets stay released, or the chains' flops
-# would be cleared while they shift.
-set_case_analysis 1 [get_ports scan_en]
+# The resets stay released, or the chains' flops would be cleared while they
+# shift. scan_en is left free: it is a clk input below, so its step between
+# shift and capture is timed against the scan clock, setup and hold, into
+# every scan flop and clock gate of both clocks and the tiles.
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports link_rst_n]
 

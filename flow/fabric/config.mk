@@ -15,8 +15,8 @@ export FABRIC_SDC_FILE = $(SDC_FILE)
 # Speed grade that the layout is built for: the SDC reads the period of clk
 # from CLK_PERIOD_PS. The layout of record is built at 1000 ps (1.0 GHz, see
 # the specification, Speed grade 1.0 GHz) and signed off at both grades;
-# release 1.0's layout was built at 1176 ps (850 MHz), which CLK_PERIOD_PS=1176
-# still builds.
+# release 1.0's layout was built at 1176 ps (850 MHz), and CLK_PERIOD_PS=1176
+# selects that build's settings.
 export CLK_PERIOD_PS ?= 1000
 
 # For the 1.0 GHz build: hold repair on the short branch (repair.tcl,

@@ -42,6 +42,7 @@ read_sdc $::env(FABRIC_SDC_FILE)
 set_propagated_clock [all_clocks]
 source flow/fabric/tile_input_margin.tcl
 source flow/fabric/tile_output_margin.tcl
+source flow/fabric/scan_enable_hold.tcl
 
 # Supply pins of dont_touch cells
 # global_connect leaves a dont_touch cell alone, so the reset drivers that

@@ -145,6 +145,7 @@ read_sdc $::env(FABRIC_SDC_FILE)
 set_propagated_clock [all_clocks]
 source flow/fabric/tile_input_margin.tcl
 source flow/fabric/tile_output_margin.tcl
+source flow/fabric/scan_enable_hold.tcl
 estimate_parasitics -placement
 
 # Reset into the tiles

@@ -202,7 +202,7 @@ dict for {name filter} $exceptions {
 
 # Case analysis in shift, each constant taken off in turn
 if {$mode eq "shift"} {
-  foreach port {scan_en rst_n link_rst_n} {
+  foreach port {rst_n link_rst_n} {
     unset_case_analysis [get_ports $port]
     set setup_without [census max]
     set hold_without [census min]

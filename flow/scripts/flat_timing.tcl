@@ -48,17 +48,6 @@ foreach tile $tiles {
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc $sdc
-# In shift the SDC holds scan_en at 1, and sta then passes no clock edge
-# through a clock gate whose test enable is held at 1: every gated register
-# would go untimed. The case is taken off scan_en here, so that the gates
-# pass the clock; the scan muxes are then timed both ways, which is the
-# more pessimistic reading. scan_en itself stays at 1 throughout shift, so
-# paths from it are not timed (a first run read a 14.4 ps hold miss from the
-# port to an SE pin, which shift never exercises).
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-}
 set_propagated_clock [all_clocks]
 
 puts [format "flat timing: corner %s, mode %s, clk period %.0f ps, %d libraries, %d tiles" $corner $mode \
