@@ -274,6 +274,15 @@ module fabric_tb;
   // Flits that a port drop must discard
   bit          must_drop [int];
 
+  // Cluster ready drops: the cycle of the cluster's last fall at a watched local port, -1 once the port is
+  // up again, and what crossed the port in between
+  bit          drop_watch [PORTS];
+  longint      drop_fall [PORTS];
+  int          drop_cycles = 0;
+  int          drop_flits = 0;
+  int          drop_pulses [2];
+  longint      escape_pulses [PORTS];
+
   // Flits sent up to the assertion of a reset, which must never reach a port marked here afterwards
   bit          stale_check [PORTS];
   longint      stale_before = 0;
@@ -697,6 +706,7 @@ module fabric_tb;
     bit arrived [2];
     bit sent;
     bit pulse_next;
+    bit drop_window;
     int freed;
     entry_t entry;
     int source;
@@ -775,13 +785,38 @@ module fabric_tb;
     last_flit[p] = s_flit;
     last_vc[p] = s_vc;
 
+    // cluster drop: from the cycle after the cluster's fall until the port is up again, nothing may cross
+    // toward the cluster. This check replaces the looser ones below, which wait 3 cycles after a fall.
+    drop_window = drop_watch[p] && !up && drop_fall[p] >= 0;
+    if (drop_window) begin
+      drop_cycles++;
+      if (s_valid) begin
+        drop_flits++;
+        $display("INFO %s out_valid high in cycle %0d, %0d after its cluster's ready fell", port_name(p),
+                 clk_cycles, clk_cycles - drop_fall[p]);
+      end
+      for (int v = 0; v < 2; v++) begin
+        if (s_credit[v]) begin
+          drop_pulses[v]++;
+          $display("INFO %s in_credit[%0d] high in cycle %0d, %0d after its cluster's ready fell", port_name(p), v,
+                   clk_cycles, clk_cycles - drop_fall[p]);
+        end
+      end
+    end
+    if (up) begin
+      drop_fall[p] = -1;
+      escape_pulses[p] += longint'(s_credit[1]);
+    end
+    if (drop_watch[p] && bench_low[p] == 1)
+      drop_fall[p] = clk_cycles;
+
     // receiver: arrivals against the credits given since the link came up
     out_credit[p] = {rx_pulse[p][1] & own_ready, rx_pulse[p][0] & own_ready};
     arrived[0] = 1'b0;
     arrived[1] = 1'b0;
     if (s_valid) begin
       if (!up) begin
-        if ((dut_low[p] >= 3 || bench_low[p] >= 3) && reset_acted[p])
+        if ((dut_low[p] >= 3 || bench_low[p] >= 3) && reset_acted[p] && !drop_window)
           fail($sformatf("%s sent a flit while the link was down", port_name(p)));
       end else begin
         if (rx_avail[p][s_vc] <= 0)
@@ -865,7 +900,7 @@ module fabric_tb;
 
     // credit counters: pulses at the edge, cleared while down
     for (int v = 0; v < 2; v++) begin
-      if (s_credit[v] && (dut_low[p] >= 3 || bench_low[p] >= 3) && reset_acted[p])
+      if (s_credit[v] && (dut_low[p] >= 3 || bench_low[p] >= 3) && reset_acted[p] && !drop_window)
         fail($sformatf("%s returned a credit on VC %0d while the link was down", port_name(p), v));
       if (!up)
         tx_credit[p][v] = 0;
@@ -1684,6 +1719,88 @@ module fabric_tb;
     check_tagged_done();
   endtask
 
+  // Every cluster streams on both VCs to itself and to its row neighbour, so tile K keeps sending toward
+  // localK and returning escape credits through the stage. The clusters grant 6 normal and 2 escape
+  // credits. Each local port then sees two drops of its cluster's ready, 20 cycles each, at different
+  // points of the streams.
+  task automatic test_cluster_drop();
+    localparam int DROP_CYCLES = 20;
+    int port;
+    int checked;
+    bit [PORTS-1:0] affected;
+    longint earlier [3];
+    longint resumed;
+
+    run_script("fabric_timing_config.hex");
+    load_route("fabric_timing_route.hex");
+    wait_quiet(40, 4000);
+    check_credits_at_rest();
+
+    // group 2 back to the own cluster, 3 east and 5 west to the neighbour
+    for (int p = 0; p < LOCALS; p++) begin
+      gen_group[p][0] = 6'd2;
+      gen_group[p][1] = (p % 2 == 0) ? 6'd3 : 6'd5;
+      gen_escape_every[p] = 3;
+      gen_rate[p] = 100;
+      drop_watch[p] = 1'b1;
+      drop_fall[p] = -1;
+      gen_on[p] = 1'b1;
+    end
+    cycles(100);
+
+    resumed = 0;
+    for (int round = 0; round < 2 * LOCALS; round++) begin
+      port = (5 * round) % LOCALS;
+      affected = '0;
+      affected[port] = 1'b1;
+      affected[port ^ 1] = 1'b1;
+      arm(affected);
+
+      // the port must be busy in both directions when its cluster falls
+      earlier[0] = deliveries[port];
+      earlier[1] = escape_pulses[port];
+      cycles(20 + round);
+      if (deliveries[port] - earlier[0] < 10 || escape_pulses[port] == earlier[1])
+        fail($sformatf("%s idle before its drop (%0d flits and %0d escape credit pulses in %0d cycles)",
+                       port_name(port), deliveries[port] - earlier[0], escape_pulses[port] - earlier[1],
+                       20 + round));
+
+      checked = drop_cycles;
+      pulse_low[port] = DROP_CYCLES;
+      cycles(DROP_CYCLES);
+      wait_up(affected, 100);
+      checked = drop_cycles - checked;
+      if (checked < DROP_CYCLES)
+        fail($sformatf("only %0d cycles of the drop at %s were checked", checked, port_name(port)));
+
+      // both streams through the port back at full rate
+      earlier[0] = sends[port];
+      earlier[1] = deliveries[port];
+      earlier[2] = deliveries[port ^ 1];
+      cycles(100);
+      if (sends[port] - earlier[0] < 90 || deliveries[port] - earlier[1] < 90
+          || deliveries[port ^ 1] - earlier[2] < 90)
+        fail($sformatf("traffic through %s did not resume after its cluster's drop (%0d sent, %0d and %0d delivered)",
+                       port_name(port), sends[port] - earlier[0], deliveries[port] - earlier[1],
+                       deliveries[port ^ 1] - earlier[2]));
+      resumed += deliveries[port] - earlier[1];
+      disarm();
+    end
+    for (int p = 0; p < LOCALS; p++)
+      drop_watch[p] = 1'b0;
+
+    $display("INFO cluster_drop: %0d drops, %0d cycles checked with a local port down, %0d flits delivered %s",
+             2 * LOCALS, drop_cycles, resumed, "at the dropped ports in the 100 cycles after they came up");
+    if (drop_flits > 0 || drop_pulses[0] > 0 || drop_pulses[1] > 0)
+      fail($sformatf("%0d flits, %0d normal and %0d escape credit pulses left local ports after their cluster's %s",
+                     drop_flits, drop_pulses[0], drop_pulses[1], "ready fell, with the port down"));
+
+    generators_off();
+    wait_quiet(60, 4000);
+    check_credits_at_rest();
+    check_tagged_done();
+  endtask
+
   task automatic test_link_idle();
     real rate [PORTS];
     longint earlier [PORTS];
@@ -2164,6 +2281,10 @@ module fabric_tb;
     window_on = 1'b0;
     clk_rises = 0;
     fifo_read.delete();
+    drop_cycles = 0;
+    drop_flits = 0;
+    drop_pulses[0] = 0;
+    drop_pulses[1] = 0;
     for (int i = 0; i < 4; i++)
       clk_before_link[i] = 0;
     for (int p = 0; p < PORTS; p++) begin
@@ -2184,6 +2305,9 @@ module fabric_tb;
       reset_acted[p] = 1'b0;
       reset_age[p] = -1;
       stale_check[p] = 1'b0;
+      drop_watch[p] = 1'b0;
+      drop_fall[p] = -1;
+      escape_pulses[p] = 0;
       last_flit[p] = '0;
       last_vc[p] = 1'b0;
       exempt[p] = 60;
@@ -2246,6 +2370,12 @@ module fabric_tb;
         dead_exit[8] = 1'b1;
       end
       "escape": rx_cap[2][1] = 4;
+      "cluster_drop": begin
+        for (int p = 0; p < LOCALS; p++) begin
+          rx_cap[p][0] = 6;
+          rx_cap[p][1] = 2;
+        end
+      end
       "random": begin
         for (int p = 0; p < PORTS; p++) begin
           rx_cap[p][0] = (p < LOCALS) ? 6 + int'(next_random() % 10) : 1 + int'(next_random() % 15);
@@ -2293,6 +2423,7 @@ module fabric_tb;
       "sustained": test_virus(1'b1);
       "stream": test_stream();
       "ready_pulse": test_ready_pulse();
+      "cluster_drop": test_cluster_drop();
       "link_idle": test_link_idle();
       "reset_fabric": test_reset(1'b0);
       "reset_link": test_reset(1'b1);
