@@ -32,7 +32,7 @@ Ports
 twite_tile
 ----------
 
-The tile has one parameter, ``TABLE_DEPTH`` (default 32, the chosen depth,
+The tile has one parameter, ``TABLE_DEPTH`` (default 25, the chosen depth,
 which the fabric does not override). Every port is in ``clk``. Every output
 comes straight from a flip-flop, apart from ``scan_out``, which is tied low in
 the RTL and driven by the chains after scan insertion.
