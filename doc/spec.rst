@@ -209,8 +209,9 @@ flit arriving on input i is stored with
 ``ahead = cfg_pending[i] - (W_q.valid & W_q.input == i)``. A flit with ahead
 not zero is marked. It is never dropped on arrival and requests nothing. In
 every cycle in which ``W_q`` holds a write from input i, every marked entry of
-input i counts ahead down by one. If the entry's group ID equals ``W_q.index``,
-its stored route is refreshed from ``W_q.data``. Operation 0 replaces the mask
+input i counts ahead down by one. If the entry's group ID equals ``W_q.index``
+and the index is below ``TABLE_DEPTH``, its stored route is refreshed from
+``W_q.data``. Operation 0 replaces the mask
 (the normal mask for a VC 0 entry, the escape mask for a VC 1 entry), operation
 1 replaces the four next IDs, and operations 2 and 3 refresh nothing. When
 ahead reaches zero the flit is allocated as usual, and if its refreshed mask is
