@@ -207,7 +207,10 @@ The write granted in cycle g is kept for one cycle in the register ``W_q``
 configuration packets it has accepted whose ``W_q`` cycle has not yet passed. A
 flit arriving on input i is stored with
 ``ahead = cfg_pending[i] - (W_q.valid & W_q.input == i)``. A flit with ahead
-not zero is marked. It is never dropped on arrival and requests nothing. In
+not zero is marked and is never dropped on arrival. A marked spike requests no
+output. A marked configuration packet (one that arrived behind another on the
+same input) requests the write port as soon as it is the head of the VC at the
+front of the order FIFO, before its ahead count reaches zero. In
 every cycle in which ``W_q`` holds a write from input i, every marked entry of
 input i counts ahead down by one. If the entry's group ID equals ``W_q.index``
 and the index is below ``TABLE_DEPTH``, its stored route is refreshed from
