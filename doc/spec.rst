@@ -210,15 +210,16 @@ flit arriving on input i is stored with
 not zero is marked and is never dropped on arrival. A marked spike requests no
 output. A marked configuration packet (one that arrived behind another on the
 same input) requests the write port as soon as it is the head of the VC at the
-front of the order FIFO, before its ahead count reaches zero. In
-every cycle in which ``W_q`` holds a write from input i, every marked entry of
-input i counts ahead down by one. If the entry's group ID equals ``W_q.index``
-and the index is below ``TABLE_DEPTH``, its stored route is refreshed from
-``W_q.data``. Operation 0 replaces the mask
-(the normal mask for a VC 0 entry, the escape mask for a VC 1 entry), operation
-1 replaces the four next IDs, and operations 2 and 3 refresh nothing. When
-ahead reaches zero the flit is allocated as usual, and if its refreshed mask is
-empty it is dropped at the head with its credit owed.
+front of the order FIFO, before its ahead count reaches zero. In every cycle in
+which ``W_q`` holds a write from input i, every marked entry of input i counts
+ahead down by one. If the entry's group ID equals ``W_q.index`` and the index
+is below ``TABLE_DEPTH``, its stored route is refreshed from ``W_q.data``.
+Operation 0 replaces the mask (the normal mask for a VC 0 entry, the escape
+mask for a VC 1 entry), operation 1 replaces the four next IDs, and operations
+2 and 3 refresh nothing. When ahead reaches zero the flit is allocated as
+usual. If its refreshed mask is empty, it is dropped at the head in the cycle
+after ``W_q`` (cycle 3 of the example below) with its credit owed, and the
+pulse leaves in the next cycle.
 
 For example, take cluster 0 writing the masks of router 0, entry 5, and sending
 a spike on group 5 right behind the packet.
