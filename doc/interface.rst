@@ -215,8 +215,8 @@ fabric. A bench may check each of them.
        credit. A credit pulse that arrives while down is ignored.
    * - L3
      - In the cycle in which a direction comes up, the receiver's owed count
-       for each VC becomes its free entries for that VC. It grants at most 15
-       credits per VC.
+       for each VC becomes its free entries for that VC, and the first of these
+       pulses leaves in the next cycle. It grants at most 15 credits per VC.
    * - L4
      - The receiver adds one to the owed count of a VC for every dequeue and
        every dropped flit of that VC, up to two in one cycle. While the count
@@ -235,7 +235,8 @@ fabric. A bench may check each of them.
        a link layer must do the same.
 
 Credits granted when a link comes up empty (the local stage grants its 2
-holding entries at once and the tile's credits as they arrive through it):
+holding entries at once and the tile's credits as they arrive through it, so
+its first escape pulse leaves one cycle later than L3 gives):
 
 .. list-table::
    :header-rows: 1
