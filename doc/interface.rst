@@ -502,9 +502,11 @@ At the tile, ``rst_n`` is synchronous. It empties the buffers, clears the table
 counts and output registers. ``ready`` is low in reset and for 16 cycles after
 its release.
 
-At the fabric, each domain's reset is synchronized inside, so its effect starts
-a fixed number of cycles after assertion and the whole domain leaves reset on
-one edge after release. Both clocks must run while either reset is asserted,
+At the fabric, each domain's reset is synchronized inside, so the domain's own
+ports lower ``ready`` at the third edge of their own clock after the assertion
+and the whole domain leaves reset on one edge after release. An ``rst_n``
+assertion also lowers ``rowR_*_ready``, three ``link_clk`` edges after the
+second ``clk`` edge. Both clocks must run while either reset is asserted,
 and each reset must stay asserted for at least 4 cycles of its own clock, so
 that the other domain is sure to see it.
 
