@@ -528,9 +528,13 @@ that the other domain is sure to see it.
      - ``rowR_*_ready`` go low. Flits in the bridge FIFOs in both directions
        are lost. The tables and thresholds keep their contents, the local
        ports keep running, and copies toward the row ports are discarded
-       while they are down. After
-       release the row ports raise ``ready`` at least 16 link cycles later and
-       grant 12 normal and 4 escape credits.
+       while they are down and until the bridge's clk half is up again, at
+       most (D + 20T - 18L) / T clk cycles after ``rowR_*_ready`` rises (T
+       and L the clk and link_clk periods, D = 1.0 ns). That is 3 cycles at
+       equal periods of 1.0 ns and 12 with T = 1.515 ns and L = 0.758 ns
+       (Twite-MCR specification, Resets). After release the row ports raise
+       ``ready`` at least 16 link cycles later and grant 12 normal and 4
+       escape credits.
 
 No port accepts a transfer while the logic behind it is in reset. A flit
 offered in the first cycle after a reset ends is ignored and earns no credit.

@@ -473,6 +473,22 @@ What a reset of one domain alone does:
        own clock later, and the links come up with a fresh credit grant (12
        normal and 4 escape from the bridge, 4 and 2 from the tile).
 
+The two halves of a bridge raise ``ready`` independently, each 17 cycles of its
+own clock after it enters running. If the link half is up first, the tile's
+link to the bridge is still down while ``rowR_*_ready`` is high, and the tile
+discards copies toward the row port. The last step of the handshake bounds this
+lag. Let T and L be the clk and link_clk periods and D = 1.0 ns the bound on a
+crossing (see Across a link bridge). The link half runs only once it has
+resumed and has seen the clk half resume, which is at least L after its own
+resume and more than 2L after the clk half's. The clk half runs one clk cycle
+after it resumes or, if the link half resumes later, at the third clk edge
+after that phase arrives, at most D + 3T after the link half resumed. Either
+way the clk half runs at most D + 3T - L after the link half, and its ``ready``
+rises at most D + 3T - L + 17 (T - L) = D + 20T - 18L after ``rowR_*_ready``.
+At equal periods P this is D + 2P, 3.0 ns or three clk cycles at 1.0 ns. At the
+design's 1.176 ns and 1.000 ns it is 6.5 ns (6 clk cycles), and with T = 1.515
+ns and L = 0.758 ns it is 17.7 ns (12 clk cycles).
+
 No port accepts a transfer while the logic behind it is in reset, because its
 ``ready`` is low for the whole reset, for the handshake and for 16 cycles
 after. A flit offered in the first cycle after a reset ends is ignored and
