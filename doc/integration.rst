@@ -281,8 +281,8 @@ Clocks
      - 3,779 registers of the bridge link halves
 
 ``link_clk`` is asynchronous to ``clk``, and only the bridges cross between
-them. Both clocks carry 35 ps setup and 10 ps hold uncertainty and 5% OCV
-derates.
+them. Both clocks must run whenever either runs. Both carry 35 ps setup and 10
+ps hold uncertainty and 5% OCV derates.
 
 Both trees are built inside the fabric, from the pin to every register. The
 ``clk`` root buffer sits at the fabric centre in the middle channel (x = 225 um,

@@ -506,8 +506,12 @@ At the fabric, each domain's reset is synchronized inside, so the domain's own
 ports lower ``ready`` at the third edge of their own clock after the assertion
 and the whole domain leaves reset on one edge after release. An ``rst_n``
 assertion also lowers ``rowR_*_ready``, three ``link_clk`` edges after the
-second ``clk`` edge. Both clocks must run while either reset is asserted,
-and each reset must stay asserted for at least 4 cycles of its own clock, so
+second ``clk`` edge.
+
+Both clocks must run whenever either runs. With ``link_clk`` stopped while
+``clk`` runs, the bridges keep ``ready`` high and stop, so copies toward the
+row ports wait in the tiles and hold the flits behind them until the clock runs
+again. Each reset must stay asserted for at least 4 cycles of its own clock, so
 that the other domain is sure to see it.
 
 .. list-table::
