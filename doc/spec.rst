@@ -946,20 +946,28 @@ and every crossing stays as it is. Scan shift stays at 100 MHz. Every other
 target holds unchanged at the new grade, including the port budgets in ns
 (local 470 ps, link 450 ps), the hop latency of 2 cycles and the one-cycle
 allocation loop, so the grade comes from the logic within each stage, the Vt
-mix, sizing and placement. The constraints take the grade's period from the
-variable ``CLK_PERIOD_PS``. The layout of record (release 1.1) is built at
-1000 ps, the default, which selects the fabric's short-branch hold repair
-(``FABRIC_HOLD_BRANCHES``) and the tile's 1.0 GHz repair margin and ECO (Vt
-and sizing, below), and the same layout is signed off at both grades;
-``CLK_PERIOD_PS=1176`` builds release 1.0's layout. All four levels are
-signed off on it, and flat timing meets both grades (reset into the tiles,
-below). The attempts and the result are in the run records (Speed grade 1.0
-GHz: re-timing and global-route trials; make signoff with the reset into the tiles mended).
+mix, sizing and placement. The power virus is the exception (below). The
+constraints take the grade's period from the variable ``CLK_PERIOD_PS``. The
+layout of record (release 1.1) is built at 1000 ps, the default, which selects
+the fabric's short-branch hold repair (``FABRIC_HOLD_BRANCHES``) and the tile's
+1.0 GHz repair margin and ECO (Vt and sizing, below), and the same layout is
+signed off at both grades; ``CLK_PERIOD_PS=1176`` builds release 1.0's layout.
+All four levels are signed off on it, and flat timing meets both grades (reset
+into the tiles, below). The attempts and the result are in the run records
+(Speed grade 1.0 GHz: re-timing and global-route trials; make signoff with the
+reset into the tiles mended).
 
 Each output still sends one flit per cycle, so a router moves 5 x 48 bits x
 1.0 GHz = 240 Gb/s. The tile bench counts flits per cycle on a fixed 0.85 GHz
 scale, so at 1.0 ns it still prints ``router_gbps`` 204.00, and the grade's
 limits take the throughput as ``bench_router_gbps / (0.85 * period_ns)``.
+
+Every connected output is busy in every cycle of the power virus at this grade
+only while ``link_clk`` is not slower than ``clk``. A flow through a row port
+moves at most one flit per ``link_clk`` cycle, so when ``link_clk`` is even
+slightly slower, the flows through the row ports run at the link rate and the
+tile outputs that carry them idle in a fraction 1 - T / L of the cycles (T and
+L the clk and link_clk periods).
 
 Where the grade comes from
 --------------------------

@@ -127,7 +127,7 @@ layout; limits that differ by grade are given for both.
 | Router throughput | 204 Gb/s; 240 Gb/s | 204.00 Gb/s | 240.0 Gb/s (204 on the bench's 0.85 GHz scale, over 0.85 x 1.0 ns) | tile_tb test=workload in the tile runs |
 | Hop latency without contention | at most 5 cycles | 2 cycles | 2 cycles | tile_tb test=latency |
 | Cluster stream through the local stage | 1.0 flit per cycle | 1.000 | 1.000 | fabric_tb test=stream |
-| Power virus | every connected output busy every cycle, every payload bit toggled | 0 idle output-cycles of 64,000; every payload bit inverted at all 12 exits | the same | fabric_tb test=virus |
+| Power virus | every connected output busy every cycle, every payload bit toggled | 0 idle output-cycles of 64,000; every payload bit inverted at all 12 exits | the same while link_clk is not slower than clk; otherwise flows through a row port run at the link rate | fabric_tb test=virus |
 | Tile outline | at most 6,912 um2 | 83.106 x 83.160 um, 6,911.1 um2 | same layout | tile-route-21 |
 | Fabric outline | at most 90,000 um2 | 450 x 200 um, 90,000 um2, bumps centred | same layout | fabric-route-13 |
 | Tile cells | 52,000 ceiling (26,000 planned) | 23,286 logic cells, 3,966 flops | same layout | signoff-tile-14 |
