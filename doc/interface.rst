@@ -32,7 +32,7 @@ Ports
 twite_tile
 ----------
 
-The tile has one parameter, ``TABLE_DEPTH`` (default 32, the chosen depth,
+The tile has one parameter, ``TABLE_DEPTH`` (default 25, the chosen depth,
 which the fabric does not override). Every port is in ``clk``. Every output
 comes straight from a flip-flop, apart from ``scan_out``, which is tied low in
 the RTL and driven by the chains after scan insertion.
@@ -215,8 +215,8 @@ fabric. A bench may check each of them.
        credit. A credit pulse that arrives while down is ignored.
    * - L3
      - In the cycle in which a direction comes up, the receiver's owed count
-       for each VC becomes its free entries for that VC. It grants at most 15
-       credits per VC.
+       for each VC becomes its free entries for that VC, and the first of these
+       pulses leaves in the next cycle. It grants at most 15 credits per VC.
    * - L4
      - The receiver adds one to the owed count of a VC for every dequeue and
        every dropped flit of that VC, up to two in one cycle. While the count
@@ -235,7 +235,8 @@ fabric. A bench may check each of them.
        a link layer must do the same.
 
 Credits granted when a link comes up empty (the local stage grants its 2
-holding entries at once and the tile's credits as they arrive through it):
+holding entries at once and the tile's credits as they arrive through it, so
+its first escape pulse leaves one cycle later than L3 gives):
 
 .. list-table::
    :header-rows: 1
@@ -501,10 +502,16 @@ At the tile, ``rst_n`` is synchronous. It empties the buffers, clears the table
 counts and output registers. ``ready`` is low in reset and for 16 cycles after
 its release.
 
-At the fabric, each domain's reset is synchronized inside, so its effect starts
-a fixed number of cycles after assertion and the whole domain leaves reset on
-one edge after release. Both clocks must run while either reset is asserted,
-and each reset must stay asserted for at least 4 cycles of its own clock, so
+At the fabric, each domain's reset is synchronized inside, so the domain's own
+ports lower ``ready`` at the third edge of their own clock after the assertion
+and the whole domain leaves reset on one edge after release. An ``rst_n``
+assertion also lowers ``rowR_*_ready``, three ``link_clk`` edges after the
+second ``clk`` edge.
+
+Both clocks must run whenever either runs. With ``link_clk`` stopped while
+``clk`` runs, the bridges keep ``ready`` high and stop, so copies toward the
+row ports wait in the tiles and hold the flits behind them until the clock runs
+again. Each reset must stay asserted for at least 4 cycles of its own clock, so
 that the other domain is sure to see it.
 
 .. list-table::
@@ -525,9 +532,13 @@ that the other domain is sure to see it.
      - ``rowR_*_ready`` go low. Flits in the bridge FIFOs in both directions
        are lost. The tables and thresholds keep their contents, the local
        ports keep running, and copies toward the row ports are discarded
-       while they are down. After
-       release the row ports raise ``ready`` at least 16 link cycles later and
-       grant 12 normal and 4 escape credits.
+       while they are down and until the bridge's clk half is up again, at
+       most (D + 20T - 18L) / T clk cycles after ``rowR_*_ready`` rises (T
+       and L the clk and link_clk periods, D = 1.0 ns). That is 3 cycles at
+       equal periods of 1.0 ns and 12 with T = 1.515 ns and L = 0.758 ns
+       (Twite-MCR specification, Resets). After release the row ports raise
+       ``ready`` at least 16 link cycles later and grant 12 normal and 4
+       escape credits.
 
 No port accepts a transfer while the logic behind it is in reset. A flit
 offered in the first cycle after a reset ends is ignored and earns no credit.

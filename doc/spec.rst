@@ -207,14 +207,19 @@ The write granted in cycle g is kept for one cycle in the register ``W_q``
 configuration packets it has accepted whose ``W_q`` cycle has not yet passed. A
 flit arriving on input i is stored with
 ``ahead = cfg_pending[i] - (W_q.valid & W_q.input == i)``. A flit with ahead
-not zero is marked. It is never dropped on arrival and requests nothing. In
-every cycle in which ``W_q`` holds a write from input i, every marked entry of
-input i counts ahead down by one. If the entry's group ID equals ``W_q.index``,
-its stored route is refreshed from ``W_q.data``. Operation 0 replaces the mask
-(the normal mask for a VC 0 entry, the escape mask for a VC 1 entry), operation
-1 replaces the four next IDs, and operations 2 and 3 refresh nothing. When
-ahead reaches zero the flit is allocated as usual, and if its refreshed mask is
-empty it is dropped at the head with its credit owed.
+not zero is marked and is never dropped on arrival. A marked spike requests no
+output. A marked configuration packet (one that arrived behind another on the
+same input) requests the write port as soon as it is the head of the VC at the
+front of the order FIFO, before its ahead count reaches zero. In every cycle in
+which ``W_q`` holds a write from input i, every marked entry of input i counts
+ahead down by one. If the entry's group ID equals ``W_q.index`` and the index
+is below ``TABLE_DEPTH``, its stored route is refreshed from ``W_q.data``.
+Operation 0 replaces the mask (the normal mask for a VC 0 entry, the escape
+mask for a VC 1 entry), operation 1 replaces the four next IDs, and operations
+2 and 3 refresh nothing. When ahead reaches zero the flit is allocated as
+usual. If its refreshed mask is empty, it is dropped at the head in the cycle
+after ``W_q`` (cycle 3 of the example below) with its credit owed, and the
+pulse leaves in the next cycle.
 
 For example, take cluster 0 writing the masks of router 0, entry 5, and sending
 a spike on group 5 right behind the packet.
@@ -467,6 +472,22 @@ What a reset of one domain alone does:
        After release and clearing, each half raises ``ready`` 16 cycles of its
        own clock later, and the links come up with a fresh credit grant (12
        normal and 4 escape from the bridge, 4 and 2 from the tile).
+
+The two halves of a bridge raise ``ready`` independently, each 17 cycles of its
+own clock after it enters running. If the link half is up first, the tile's
+link to the bridge is still down while ``rowR_*_ready`` is high, and the tile
+discards copies toward the row port. The last step of the handshake bounds this
+lag. Let T and L be the clk and link_clk periods and D = 1.0 ns the bound on a
+crossing (see Across a link bridge). The link half runs only once it has
+resumed and has seen the clk half resume, which is at least L after its own
+resume and more than 2L after the clk half's. The clk half runs one clk cycle
+after it resumes or, if the link half resumes later, at the third clk edge
+after that phase arrives, at most D + 3T after the link half resumed. Either
+way the clk half runs at most D + 3T - L after the link half, and its ``ready``
+rises at most D + 3T - L + 17 (T - L) = D + 20T - 18L after ``rowR_*_ready``.
+At equal periods P this is D + 2P, 3.0 ns or three clk cycles at 1.0 ns. At the
+design's 1.176 ns and 1.000 ns it is 6.5 ns (6 clk cycles), and with T = 1.515
+ns and L = 0.758 ns it is 17.7 ns (12 clk cycles).
 
 No port accepts a transfer while the logic behind it is in reset, because its
 ``ready`` is low for the whole reset, for the handshake and for 16 cycles
@@ -925,20 +946,28 @@ and every crossing stays as it is. Scan shift stays at 100 MHz. Every other
 target holds unchanged at the new grade, including the port budgets in ns
 (local 470 ps, link 450 ps), the hop latency of 2 cycles and the one-cycle
 allocation loop, so the grade comes from the logic within each stage, the Vt
-mix, sizing and placement. The constraints take the grade's period from the
-variable ``CLK_PERIOD_PS``. The layout of record (release 1.1) is built at
-1000 ps, the default, which selects the fabric's short-branch hold repair
-(``FABRIC_HOLD_BRANCHES``) and the tile's 1.0 GHz repair margin and ECO (Vt
-and sizing, below), and the same layout is signed off at both grades;
-``CLK_PERIOD_PS=1176`` builds release 1.0's layout. All four levels are
-signed off on it, and flat timing meets both grades (reset into the tiles,
-below). The attempts and the result are in the run records (Speed grade 1.0
-GHz: re-timing and global-route trials; make signoff with the reset into the tiles mended).
+mix, sizing and placement. The power virus is the exception (below). The
+constraints take the grade's period from the variable ``CLK_PERIOD_PS``. The
+layout of record (release 1.1) is built at 1000 ps, the default, which selects
+the fabric's short-branch hold repair (``FABRIC_HOLD_BRANCHES``) and the tile's
+1.0 GHz repair margin and ECO (Vt and sizing, below), and the same layout is
+signed off at both grades; ``CLK_PERIOD_PS=1176`` builds release 1.0's layout.
+All four levels are signed off on it, and flat timing meets both grades (reset
+into the tiles, below). The attempts and the result are in the run records
+(Speed grade 1.0 GHz: re-timing and global-route trials; make signoff with the
+reset into the tiles mended).
 
 Each output still sends one flit per cycle, so a router moves 5 x 48 bits x
 1.0 GHz = 240 Gb/s. The tile bench counts flits per cycle on a fixed 0.85 GHz
 scale, so at 1.0 ns it still prints ``router_gbps`` 204.00, and the grade's
 limits take the throughput as ``bench_router_gbps / (0.85 * period_ns)``.
+
+Every connected output is busy in every cycle of the power virus at this grade
+only while ``link_clk`` is not slower than ``clk``. A flow through a row port
+moves at most one flit per ``link_clk`` cycle, so when ``link_clk`` is even
+slightly slower, the flows through the row ports run at the link rate and the
+tile outputs that carry them idle in a fraction 1 - T / L of the cycles (T and
+L the clk and link_clk periods).
 
 Where the grade comes from
 --------------------------
