@@ -75,7 +75,7 @@ early-fabric: fabric-synth
 # placed, so each flow step runs in a make of its own. The flow and the mutant
 # draws run side by side.
 check:
-	$(MAKE) model-selftest bench bench-sustained xcheck formal-mutants
+	$(MAKE) model-selftest bench bench-extra xcheck formal-mutants
 	$(MAKE) -j3 check-flow check-mutants model
 
 check-flow:

@@ -361,7 +361,10 @@ a VC is kept and order between the VCs is not.
 The stage drives one ``ready`` toward both sides. It is high only while the
 registered ``ready`` of both the tile and the cluster is high, and once either
 falls, or the stage leaves reset, it stays low for at least 16 cycles. While it
-is low the stage drops the flits it holds. This stretches a short ready-low
+is low the stage drops the flits it holds. A register toward a side is loaded
+only while that side's direction is up, so from the cycle after a side lowers
+its ``ready`` no flit or credit pulse reaches it, and what the other side sent
+in that cycle is dropped. This stretches a short ready-low
 pulse from a cluster to the minimum ready-low time (case S5 of Twite-MCR design
 review), and a cluster that is not ready takes the tile's local port down in
 both directions.
@@ -1450,9 +1453,13 @@ grant, and that it holds exactly its grant again at rest.
        withholding normal credits), ``stream`` (cluster to cluster latency and
        rate through the local stages), ``link_idle`` (a link layer that is not
        ready while traffic runs toward it), ``ready_pulse`` (a cluster lowers
-       ``ready`` for one cycle) and ``random``, and ``sustained`` (the virus
-       traffic with random payloads, run by ``make bench-sustained`` and by
-       the power script, since the sign-off runs are twelve at most)
+       ``ready`` for one cycle) and ``random``, and two runs of ``make
+       bench-extra``, since the sign-off runs are twelve at most:
+       ``sustained`` (the virus traffic with random payloads, also run by the
+       power script) and ``cluster_drop`` (every cluster streams on both VCs
+       to itself and its row neighbour, each local port's cluster lowers
+       ``ready`` for 20 cycles twice, and from the cycle after its fall until
+       the port is up again no flit or credit pulse may leave toward it)
    * - Murphi ``link.m``
      - credit link with drops, ready handshake and one-sided resets through a
        bridge, with a link layer that may stay down or pulse its ``ready``

@@ -92,20 +92,27 @@ port-toggles:
 	$(PYTHON) tests/power/port_toggles.py --fabric build/signoff/fabric --tile build/signoff/tile
 	$(PYTHON) tests/power/port_toggles.py --fabric build/signoff/fabric_1ghz --tile build/signoff/tile_1ghz --period 1.0
 
-# The fabric bench's sustained workload on the RTL. The sign-off runs leave
-# it out, since their list of runs is full.
-SUSTAINED_WORK = $(CHECKS_WORK)/bench_sustained
+# Fabric bench runs beyond the sign-off's list, which is full at 12: the
+# sustained workload and the local ports dropped under traffic (cluster_drop),
+# on the RTL at the fabric's period
+EXTRA_WORK = $(CHECKS_WORK)/bench_extra
+EXTRA_TESTS = sustained cluster_drop
 FABRIC_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/fabric.json'))['files']))")
 FABRIC_PERIOD_NS = $(shell $(PYTHON) -c "import json; print(json.load(open('designs/fabric.json'))['clocks'][0]['period_ns'])")
-.PHONY: bench-sustained
-bench-sustained:
-	mkdir -p $(SUSTAINED_WORK)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module fabric_tb -Mdir $(SUSTAINED_WORK)/obj \
-	  tests/xcheck/icg_model.v $(FABRIC_RTL) tb/fabric_tb.sv -o fabric_tb > $(SUSTAINED_WORK)/build.log 2>&1 \
-	  || { tail -n 20 $(SUSTAINED_WORK)/build.log; exit 1; }
-	$(SUSTAINED_WORK)/obj/fabric_tb +test=sustained +period_ns=$(FABRIC_PERIOD_NS) > $(SUSTAINED_WORK)/run.log 2>&1; \
-	grep -E '^(INFO|FIGURE|BENCH)' $(SUSTAINED_WORK)/run.log; \
-	grep -v '^- ' $(SUSTAINED_WORK)/run.log | tail -n 1 | grep -qx 'BENCH PASS'
+.PHONY: bench-extra
+bench-extra:
+	mkdir -p $(EXTRA_WORK)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module fabric_tb -Mdir $(EXTRA_WORK)/obj \
+	  tests/xcheck/icg_model.v $(FABRIC_RTL) tb/fabric_tb.sv -o fabric_tb > $(EXTRA_WORK)/build.log 2>&1 \
+	  || { tail -n 20 $(EXTRA_WORK)/build.log; exit 1; }
+	status=0; \
+	for test in $(EXTRA_TESTS); do \
+	  log=$(EXTRA_WORK)/$$test.log; \
+	  $(EXTRA_WORK)/obj/fabric_tb +test=$$test +period_ns=$(FABRIC_PERIOD_NS) > $$log 2>&1; \
+	  grep -E '^(INFO|FIGURE|BENCH)' $$log | sed "s/^/$$test: /"; \
+	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then :; else echo "$$test: FAILED"; status=1; fi; \
+	done; \
+	exit $$status
 
 # Fabric power with the tiles flat, at the power virus and at the sustained
 # workload, from simulations of the routed netlists

@@ -321,7 +321,7 @@ Other targets:
 |---|---|
 | `make cases` | regenerates the bench case files in `tests/cases/` from the reference model |
 | `make model` | runs the Murphi models (also part of `make check`) |
-| `make bench-sustained` | runs the fabric bench's sustained workload on the RTL (also part of `make check`) |
+| `make bench-extra` | runs the fabric bench's sustained workload and its cluster_drop test on the RTL (also part of `make check`) |
 | `make fabric-power` | the fabric's power with the tiles flat, at the virus and at the sustained workload, from simulations of the routed netlists (part of `make signoff`) |
 | `make tile-place`, `make fabric-place` | runs a level's flow through placement |
 | `make tile-check`, `make fabric-check` | holds a placed level to its floorplan and scan targets |
