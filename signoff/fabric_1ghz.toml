@@ -112,6 +112,14 @@ from = ["rst_n", "link_rst_n", "g_bridge_reset[*].leaf_q", "g_bridge_link_reset[
 modes = ["func"]
 reason = "rst_n and link_rst_n assert asynchronously into reset_sync; each bridge half takes the other domain's reset leaf through its own sync_cell"
 
+# In shift the resets are held released, but scan_en is no longer held, so
+# the paths from the reset leaves into the other half's sync_cell exist there too
+[[crossing]]
+scheme = "reset"
+from = ["g_bridge_reset[*].leaf_q", "g_bridge_link_reset[*].leaf_q"]
+modes = ["shift"]
+reason = "each bridge half takes the other domain's reset leaf through its own sync_cell"
+
 [[crossing]]
 scheme = "static"
 from = ["quadrant_id"]

@@ -28,7 +28,8 @@ scan-fabric:
 	  $(foreach offset,0 4 8 12 16 20 24 28,$(SCAN_TILE_CHAINS)@$(offset)) $(SCAN_FABRIC_CHAINS)
 
 # Flat timing of the routed fabric: every tile through its own netlist and
-# parasitics, each corner and mode in a session of its own
+# parasitics, each corner and mode in a session of its own, on the SDC as
+# read with the tiles as their views (flat_port_sdc.tcl)
 FLAT_WORK = $(CHECKS_WORK)/flat_timing
 FLAT_TILE = build/tile/results/asap7/tile/base/6_final
 FLAT_FABRIC = build/fabric/results/asap7/fabric/base/6_final
@@ -45,7 +46,12 @@ flat-timing:
 	  for corner in SS FF; do \
 	    for mode in func shift; do \
 	      log=$(FLAT_WORK)/$${period}_$${corner}_$$mode.log; \
+	      sdc=$(FLAT_WORK)/$${period}_$${corner}_$$mode.sdc; \
 	      CLK_PERIOD_PS=$$period FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=flow/constraints/fabric_$$mode.sdc \
+	        FLAT_TILE_LIB=$(FABRIC_ABSTRACT)/twite_tile_$$(if [ $$corner = SS ]; then echo WC; else echo BC; fi).lib \
+	        FLAT_FABRIC_NETLIST=$(FLAT_FABRIC).v FLAT_FABRIC_SPEF=$(FLAT_FABRIC).spef FLAT_WRITTEN_SDC=$$sdc \
+	        sta -no_splash -exit flow/scripts/flat_port_sdc.tcl > $$log.sdc 2>&1 || { tail -5 $$log.sdc; status=1; continue; }; \
+	      CLK_PERIOD_PS=$$period FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=$$sdc \
 	        FLAT_TILE_NETLIST=$(FLAT_TILE).v FLAT_TILE_SPEF=$(FLAT_TILE).spef \
 	        FLAT_FABRIC_NETLIST=$(FLAT_FABRIC).v FLAT_FABRIC_SPEF=$(FLAT_FABRIC).spef \
 	        sta -no_splash -exit -threads 4 flow/scripts/flat_timing.tcl > $$log 2>&1 || status=1; \

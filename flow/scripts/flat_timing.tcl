@@ -47,6 +47,7 @@ foreach tile $tiles {
 # Constraints against the built trees
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
+# FLAT_SDC is the SDC as written with the tiles as their views (flat_port_sdc.tcl)
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
