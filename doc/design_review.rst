@@ -286,10 +286,15 @@ result. The runs are described below the table.
        round trip, and stretched to 16 cycles at the local stage for a
        cluster that does not keep it.
      - ``fabric_tb`` test=ready_pulse (one-cycle ready drops at every local
-       port in mid-stream, and with held flits that must never arrive).
+       port in mid-stream, and with held flits that must never arrive), and
+       test=cluster_drop (20-cycle drops under traffic on both VCs, after
+       which nothing may leave toward the cluster until the port is up).
        Murphi ``link.m`` with a one-cycle ready drop at the link layer.
-     - ready_pulse passes in CI and signoff-fabric-5. ``link_short_hold``
-       fails as required on credit conservation (models).
+     - ready_pulse passes in CI and signoff-fabric-14. cluster_drop passes
+       in CI (``make bench-extra``) and fails on the local stage of release
+       1.1, which passed flits and escape credits toward the cluster in the
+       two cycles after its fall. ``link_short_hold`` fails as required on
+       credit conservation (models).
    * - G1
      - The tile bench computes ``router_gbps`` as flits x 48 x 85 / cycles, so
        at a period of 1.0 ns it still prints 204.00 while the tile moves
@@ -301,7 +306,7 @@ result. The runs are described below the table.
        240.
      - Goals of the tile_1ghz sign-off run, with ``bench_router_gbps`` and
        ``period_ns`` from the same run.
-     - signoff-tile_1ghz-7 (make signoff at 790e5c1, the layout of record)
+     - signoff-tile_1ghz-8 (make signoff at 076d5b8, the layout of record)
        prints ``router_gbps`` 204 at a period of 1.0 ns, which the formula
        turns into 240.0 Gb/s; the goals check and the level pass (SIGNOFF
        PASS).
@@ -317,11 +322,11 @@ result. The runs are described below the table.
      - Timing of the tile_1ghz sign-off run with the new split, and flat
        timing of the fabric at 1.0 ns, setup at SS in both modes
        (``make flat-timing``).
-     - Met. signoff-tile_1ghz-7 passes with the split (setup +10.2 ps,
+     - Met. signoff-tile_1ghz-8 passes with the split (setup +10.2 ps,
        outputs and inputs within their budgets), and flat timing at 1.0 ns
        on the same layout gives tile to tile through the channel +144.0 ps
-       and passes at SS and FF in both modes, setup WNS +9.8 ps (make
-       signoff at 790e5c1). An earlier layout (fabric-route-9) failed flat timing by 12.8
+       and passes at SS and FF in both modes, setup WNS +15.1 ps (layout of
+       make signoff at 076d5b8, flat timing at bf55ab2). An earlier layout (fabric-route-9) failed flat timing by 12.8
        ps on the reset from the top's leaves into tile 0, which is not a
        tile-to-tile path and is now mended at the top.
    * - G3
@@ -340,9 +345,9 @@ result. The runs are described below the table.
        with hold -41.2 ps at FF, global route +19.5 ps with hold +9.5 ps
        after the short-branch hold repair (fabric-grt-1ghz-2); on the routed
        1.0 GHz tile's views +12.6 ps at global route (fabric-grt-1ghz-4). At
-       sign-off on the layout of record: +28.8 ps (``local4_peer_ready``
-       into local stage 4, signoff-fabric_1ghz-7, SIGNOFF PASS) and +9.8 ps
-       flat at SS (make signoff at 790e5c1). Met.
+       sign-off on the layout of record: +14.9 ps (``local4_in_flit[31]``
+       into local stage 4, signoff-fabric_1ghz-8, SIGNOFF PASS) and +15.1 ps
+       flat at SS. Met.
 
 Runs
 ====
@@ -392,6 +397,13 @@ Runs
        fabric's hold fixed at its cause (tile-route-21, the same database as
        tile-route-19, and fabric-route-13); run record: make signoff of the
        fabric built with hold at its cause.
+   * - signoff-tile-15, signoff-tile_1ghz-8, signoff-fabric-14, signoff-fabric_1ghz-8
+     - Sign-off runs of record of release 1.2 at both grades, all SIGNOFF
+       PASS: the tile's from ``make signoff`` at commit 076d5b8 (tile-route-22,
+       the same database as tile-route-19), the fabric's at bf55ab2 on that
+       run's fabric-route-14, after its first fabric runs failed the
+       crossings listing in shift; run record: make signoff with the local
+       stage mended and scan_en timed in shift.
    * - models
      - The Murphi models run by ``model/run_models.sh``, the script of
        ``make model``, on 2026-12-21 on one thread instead of its four, with

@@ -11,10 +11,13 @@ local port. It meets the eight core clusters of its quadrant at ``local0_`` to
 specification and the ports and their protocol in Twite-MCR interface. These
 notes give what the chip needs around the block.
 
-The fabric handed over is fabric-route-6, built by one ``make signoff`` at
-commit 6dc9059 on the tile tile-route-10, and its sign-off run is
-signoff-fabric-5 (the tile's is signoff-tile-6). Every figure below was read
-on that layout and those runs, unless the text names another run.
+The fabric handed over is fabric-route-14, built by ``make signoff`` at
+commit 076d5b8 with ``clk`` at 1.000 ns on the tile tile-route-22. One layout
+serves both speed grades. Its sign-off runs are signoff-fabric-14 at 850 MHz
+and signoff-fabric_1ghz-8 at 1.0 GHz (the tile's are signoff-tile-15 and
+signoff-tile_1ghz-8). Every figure below was read on that layout and those
+runs, unless the text names another run, and a figure that differs by grade
+is given for both.
 
 
 Outline and pins
@@ -36,7 +39,7 @@ pins sit at the same y as the west or east pins of its end tile. The clocks,
 resets, straps and the top's own scan pins are grouped at the middle of the
 south and north edges, where the channel between columns 1 and 2 meets them.
 
-Pin centres in fabric-route-6, as ``make fabric-pin-report`` reads them:
+Pin centres in fabric-route-14, as ``make fabric-pin-report`` reads them:
 
 .. list-table::
    :header-rows: 1
@@ -144,8 +147,8 @@ to the east edge. Nothing else is open to it there:
   450 um without a repeater, and its timing must allow for that (see the wire
   figures below).
 - Outside the bands, M6 belongs to the fabric (the tiles' straps and wiring,
-  the top's own straps between the bands and 273.4 um of the top's wire in
-  signoff-fabric-5).
+  the top's own straps between the bands and 591.3 um of the top's wire in
+  signoff-fabric-14).
 
 The fabric's LEF from ``make fabric-views`` leaves the bands open on M6 and
 obstructs the rest of the outline (see Hand-off views).
@@ -195,11 +198,11 @@ M7 to M9, power grid and bumps
 Top signal routing uses M2 to M7. Clock nets are routed globally on M4 and
 above, and reach the registers' clock pins through short M2 and M3 segments.
 M7 is the fabric's top signal layer and is shared with its supply straps. It
-carried 112.6 um of wire in signoff-fabric-5, nearly all of it in clock
-trunks. M8 and M9 carry the grid alone. The chip routes nothing on M7, M8 or
+carried 447.8 um of wire in signoff-fabric-14, 131.7 um of it in clock
+trunks (``make fabric-pin-report``). M8 and M9 carry the grid alone. The chip routes nothing on M7, M8 or
 M9 over the outline.
 
-The grid of fabric-route-6:
+The grid of fabric-route-14:
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +274,7 @@ Clocks
      - Sinks
    * - ``clk``
      - M5, south edge, x = 224.988 um
-     - 1.176 ns
+     - 1.176 ns (850 MHz) or 1.000 ns (1.0 GHz)
      - 10 ns
      - the eight tile clock pins and 5,523 registers of the top
    * - ``link_clk``
@@ -303,8 +306,9 @@ root and its own trunks to taps at the bridges, with one more tap for its
 reset registers near the north edge (3 registers).
 
 Arrivals from our flat timing (``make flat-timing``, every tile by its own
-netlist and SPEF). The arrival is the late arrival at each register's clock
-pin, the tiles' registers included, and the skew is its spread:
+netlist and SPEF), the same at both grades. The arrival is the late arrival
+at each register's clock pin, the tiles' registers included, and the skew is
+its spread:
 
 .. list-table::
    :header-rows: 1
@@ -319,34 +323,35 @@ pin, the tiles' registers included, and the skew is its spread:
    * - ``clk``
      - SS
      - 34,947
-     - 546.3 / 608.7 / 626.6
-     - 80.4
+     - 548.1 / 607.1 / 632.9
+     - 84.9
      - 100
    * - ``clk``
      - FF
      - 34,947
-     - 332.3 / 372.9 / 391.7
-     - 59.4
+     - 333.0 / 372.1 / 391.8
+     - 58.8
      - 100
    * - ``link_clk``
      - SS
      - 3,779
-     - 528.6 / 551.4 / 583.0
-     - 54.4
+     - 525.5 / 553.5 / 588.6
+     - 63.0
      - 100
    * - ``link_clk``
      - FF
      - 3,779
-     - 318.5 / 334.5 / 359.9
-     - 41.4
+     - 322.5 / 337.6 / 366.1
+     - 43.6
      - 100
 
 Sign-off gives the mean arrival at the top's own registers, which is the
-reference of the port budgets below. It is 544.5 ps at SS and 335.3 ps at FF
-for ``clk``, and 514.9 ps at SS and 312.7 ps at FF for ``link_clk``. The port
-registers lie within 35.7 ps (``clk``) and 30.3 ps (``link_clk``) of that mean
-at SS, against sign-off's limits of 58.8 ps and 50 ps. Sign-off's own skew
-figure for the top's registers is 76.5 ps at SS.
+reference of the port budgets below. It is 537.7 ps at SS and 330.9 ps at FF
+for ``clk``, and 516.6 ps at SS and 315.5 ps at FF for ``link_clk``. The port
+registers lie within 42.1 ps (``clk``) and 34.7 ps (``link_clk``) of that mean
+at SS, against sign-off's limits of 58.8 ps for ``clk`` at 850 MHz and 50 ps
+for ``clk`` at 1.0 GHz and for ``link_clk``. Sign-off's own skew figure for the
+top's registers is 67.6 ps at SS.
 
 
 Resets
@@ -396,17 +401,21 @@ What a reset of one domain alone does:
        bridge link halves stop and clear with the clk halves and resume only
        after ``rst_n`` is released. Every ``localK_ready`` and ``rowR_*_ready``
        stays low through the reset and for at least 16 cycles of its own clock
-       after it.
+       after it. The bridges' clk halves come up a few cycles after the local
+       ports, and a copy toward a row port accepted before that is lost.
    * - ``link_rst_n`` alone
      - The ``rowR_*_ready`` outputs go low, and the flits in the bridge FIFOs
        in both directions are lost. The tables and thresholds are kept, the
        local ports keep running, and copies toward a row port are discarded
-       while it is down. After release each row port raises ``ready`` at least
+       while it is down and until the bridge's clk half is up again, at most
+       (1.0 ns + 20T - 18L) / T ``clk`` cycles after ``rowR_*_ready`` rises
+       (T and L the ``clk`` and ``link_clk`` periods, 3 cycles at equal
+       periods of 1.0 ns). After release each row port raises ``ready`` at least
        16 link cycles later and grants 12 normal and 4 escape credits.
 
 No port accepts a transfer while the logic behind it is in reset, and a flit
 offered in the first cycle after a reset ends is ignored and earns no credit.
-The chip must keep both clocks running while either reset is asserted, and must
+Both clocks must run whenever either runs, and the chip must
 hold each reset for at least 4 cycles of its own clock, so that the other
 domain is sure to see it. The details are in Resets in the specification and in
 Twite-MCR interface, Resets.
@@ -438,7 +447,7 @@ load of 4 fF, and every minimum delay is 0.
      - ``func``
      - ``clk``
      - 470 ps
-     - 1,176 - 470 - 35 = 671 ps
+     - 1,176 - 470 - 35 = 671 ps, or 1,000 - 470 - 35 = 495 ps at 1.0 GHz
    * - ``rowR_*``
      - ``func``
      - ``link_clk``
@@ -447,7 +456,7 @@ load of 4 fF, and every minimum delay is 0.
    * - ``scan_in``, ``scan_out`` bits 0 to 33
      - ``func``
      - ``clk``
-     - 470.4 ps (40%)
+     - 470.4 ps (40%), 400 ps at 1.0 GHz
      -
    * - ``scan_in``, ``scan_out`` bits 34 and 35
      - ``func``
@@ -465,32 +474,54 @@ load of 4 fF, and every minimum delay is 0.
      - 4.0 ns (40% of 10 ns)
      -
 
-In ``shift`` the SDC holds ``scan_en``, ``rst_n`` and ``link_rst_n`` at 1.
+In ``shift`` the SDC holds ``rst_n`` and ``link_rst_n`` at 1. ``scan_en``
+is timed there like the other ``clk`` inputs, so its window is given under
+Scan.
 
-Results at the ports in signoff-fabric-5:
+Results at the ports in signoff-fabric-14 (850 MHz) and
+signoff-fabric_1ghz-8 (1.0 GHz):
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 26 40
+   :widths: 30 16 16 38
 
    * - Check
-     - Worst
+     - 850 MHz
+     - 1.0 GHz
      - Path
-   * - setup at SS, ``func``
-     - +37.3 ps
-     - ``row1_west_peer_ready`` into the west bridge's inbound FIFO count
-   * - hold at FF, ``func`` and ``shift``
-     - +6.2 ps
-     - ``row1_east_in_vc`` into the east bridge's inbound FIFO select
+   * - input setup at SS, ``func``
+     - +27.9 ps
+     - +27.9 ps
+     - ``row0_east_in_valid`` into the east bridge's inbound FIFO count
+   * - input setup at SS, ``func``, ``clk``
+     - +190.9 ps
+     - +14.9 ps
+     - ``local4_in_flit[31]`` into local stage 4's holding register
+   * - input hold at FF, ``func`` and ``shift``
+     - +4.6 ps
+     - +4.6 ps
+     - ``local5_peer_ready`` into local stage 5's ready hold count
    * - output setup at SS
-     - +294.4 ps
-     - ``row1_east_out_flit[2]``
+     - +259.5 ps
+     - +200.3 ps
+     - ``row0_west_out_flit[34]`` at 850 MHz, ``scan_out[3]`` from tile 0
+       at 1.0 GHz
    * - output hold at FF
-     - +38.0 ps
-     - ``local1_out_flit[45]``
+     - +33.2 ps
+     - +33.2 ps
+     - ``local1_out_flit[46]``
+   * - ``scan_en`` setup at SS, ``shift``
+     - +4,877.8 ps
+     - the same
+     - into a clock gate of local stage 7
+   * - ``scan_en`` hold at FF, ``shift``
+     - +22.9 ps
+     - the same
+     - into the scan enable of local stage 0's ready hold count
    * - output setup at SS, ``shift``
-     - +5,612 ps
-     - ``scan_out[18]`` from tile 4
+     - +5,600 ps
+     - the same
+     - ``scan_out[3]`` from tile 0
 
 Beyond timing, a cluster or link layer must drive its flits and credit pulses
 from registers, grant at most 15 credits per VC and hold ``ready`` low for at
@@ -524,8 +555,15 @@ Scan
 
 The fabric has full scan with clock gating and 36 chains, none of which crosses
 a clock domain. ``scan_en`` drives the scan enable of every scan flop and the
-test enable of every clock gate. It is held low in ``func`` and high in
-``shift``, where both clocks run at 10 ns. The chains are stitched by location
+test enable of every clock gate. It is held low in ``func``. In test, both
+clocks run at 10 ns with their rising edges together at the pins, and
+``scan_en`` is high while the chains shift and low for capture. It may change
+only from 0 to 4.0 ns after a rising edge, counted from the mean arrival of
+``clk`` at the fabric's own registers (537.7 ps after the edge at the
+``clk`` pin at SS and 330.9 ps at FF), so it holds its value over the
+last 6.0 ns before every edge. Sign-off times the step in ``shift``,
+setup and hold, into every scan flop and clock gate of both clocks and into
+the tiles (results under Port budgets). The chains are stitched by location
 after global placement and reordered after the clock tree to visit their flops
 leaf net by leaf net, so the order of the flops within a chain is taken from
 the scan-inserted netlist.
@@ -616,39 +654,40 @@ consecutive flits with a probability of one half.
    :widths: 44 20 36
 
    * - Figure
-     - Value
-     - Run
-   * - fabric at the power virus, sign-off
-     - 99.89 mW
-     - signoff-fabric-5
+     - 850 MHz
+     - 1.0 GHz
+   * - fabric at the power virus, sign-off (signoff-fabric-14 and
+       signoff-fabric_1ghz-8)
+     - 100.69 mW
+     - 117.26 mW
    * - of which the eight tiles, each at its own workload run
-     - 81.93 mW (8 x 10.24 mW)
-     - signoff-tile-6
-   * - of which the top's own cells (clock 6.12, sequential 6.98,
-       combinational 4.86)
-     - 17.96 mW
-     - signoff-fabric-5
+       (signoff-tile-15 and signoff-tile_1ghz-8)
+     - 82.32 mW (8 x 10.29 mW)
+     - 96.27 mW (8 x 12.03 mW)
+   * - of which the top's own cells
+     - 18.37 mW (clock 6.21, sequential 7.00, combinational 5.16)
+     - 20.99 mW (clock 6.99, sequential 8.08, combinational 5.92)
    * - IR load, 1.25 times the virus
-     - 124.9 mW
-     - from the above
-   * - fabric at the power virus, tiles flat
-     - 87.34 mW (tiles 8.61 to 8.73 mW each, top's own cells 18.02 mW)
-     - fabric-power-1
+     - 125.9 mW
+     - 146.6 mW
+   * - fabric at the power virus, tiles flat (``make fabric-power``)
+     - 88.09 mW (tiles 8.65 to 8.77 mW each, top's own cells 18.47 mW)
+     - 102.38 mW (tiles 10.10 to 10.23 mW each, top's own cells 21.12 mW)
    * - fabric at the sustained workload, tiles flat
-     - 76.07 mW (tiles 7.66 to 7.74 mW each, top's own cells 14.56 mW)
-     - fabric-power-1
+     - 76.65 mW (tiles 7.69 to 7.77 mW each, top's own cells 14.87 mW)
+     - 88.94 mW (tiles 8.97 to 9.06 mW each, top's own cells 16.88 mW)
 
-The sustained workload draws 87% of the flat virus figure and 76% of the
-sign-off figure. Of the 11.3 mW between the two flat figures, 7.8 mW fall in
-the tiles (about 1 mW each) and 3.5 mW in the top's own cells, whose bridge
-FIFOs and local stages hold the payloads. In the flat virus each placed tile
+At 850 MHz the sustained workload draws 87% of the flat virus figure and
+76% of the sign-off figure. Of the 11.4 mW between the two flat figures, 7.8
+mW fall in the tiles (about 1 mW each) and 3.6 mW in the top's own cells,
+whose bridge FIFOs and local stages hold the payloads. In the flat virus each placed tile
 draws less than the tile's own run, which drives all five ports, while a
 placed tile has at most four connected and its south inputs tied off. The
 sign-off figure and the IR load built on it are therefore upper bounds. The
 flat script reads the flow's parasitics of both levels
 (``6_final.spef``) rather than sign-off's extraction, and its top's own
-figure at the virus (18.02 mW) lies within 0.4% of sign-off's. The run is
-recorded under Fabric power with the tiles flat in the run records.
+figure at the virus (18.47 mW at 850 MHz) lies within 0.6% of sign-off's.
+The flat figures come from the ``make signoff`` at 076d5b8.
 
 The IR limit is 3% of the supply per rail at 1.25 times the virus power, at
 every instance of every placed tile. It is shared between the tile's own grid
@@ -665,22 +704,25 @@ virus power itself is 0.64% and 1.76% (see IR drop in the specification).
      - Run
    * - fabric grid, VDD, worst instance at the virus power
      - 1.76%
-     - 1.139% (7.18 mV) at ``u_tile4`` (85.3, 146.2 um)
-     - signoff-fabric-5
+     - 1.146% (7.22 mV) at 850 MHz and 1.339% (8.43 mV) at 1.0 GHz, at
+       ``u_tile4`` (85.3, 146.2 um)
+     - signoff-fabric-14, signoff-fabric_1ghz-8
    * - fabric grid, VSS
      - 1.76%
-     - 0.991% (6.25 mV) at ``u_tile7`` (364.6, 146.6 um)
-     - signoff-fabric-5
+     - 0.998% (6.29 mV) and 1.166% (7.34 mV), at ``u_tile7`` (364.6, 146.6
+       um)
+     - the same
    * - each placed tile, fabric and tile drop together, 1.25 times the virus
      - 3%
-     - VDD 1.892% at ``u_tile4`` (8.97 mV from the fabric, 2.95 mV from the
-       tile), VSS 1.759% at ``u_tile7``, bridges and local stages at most
-       1.056%
-     - ``make ir-tiles`` on signoff-fabric-5 and signoff-tile-6
+     - at 850 MHz VDD 1.930% at ``u_tile4`` (9.03 mV from the fabric, 3.13 mV
+       from the tile), VSS 1.764% at ``u_tile7``, the top's own cells at most
+       1.065%. At 1.0 GHz VDD 2.256% at ``u_tile4`` (10.54 and 3.67 mV), VSS
+       2.063% at ``u_tile7``, the top's own cells at most 1.246%
+     - ``make ir-tiles`` on the four sign-off runs
    * - tile's own grid at its workload power
      - 0.64%
-     - VDD 0.374%, VSS 0.416%
-     - signoff-tile-6
+     - VDD 0.397%, VSS 0.413% at 850 MHz; VDD 0.466%, VSS 0.484% at 1.0 GHz
+     - signoff-tile-15, signoff-tile_1ghz-8
 
 
 Hand-off views
@@ -723,8 +765,10 @@ folders it takes from.
      - the sign-off run's extraction
      - OpenSTA ``read_spef`` on the linked netlist: every net with a load is
        annotated
-   * - ``twite_L_func.sdc``, ``twite_L_shift.sdc``
-     - constraints of each mode, written by ``write_sdc`` on the routed layout
+   * - ``twite_L_func.sdc``, ``twite_L_shift.sdc``, ``twite_L_func_1ghz.sdc``,
+       ``twite_L_shift_1ghz.sdc``
+     - constraints of each mode at 850 MHz and at 1.0 GHz, written by
+       ``write_sdc`` on the routed layout
      - OpenSTA ``read_sdc`` without a warning, then ``report_checks``
    * - ``MANIFEST.txt``
      - every file with its size, sha256 checksum, source and read-back
@@ -754,12 +798,8 @@ Note the following when using the views:
   and the files carry no ``set_units``.
 - ``write_timing_model`` gives VDD and VSS in the Liberty files as plain input
   pins rather than supply pins.
-- In the release, ``make handoff`` streamed both GDS files again from the
-  signed-off databases. The files handed over are these second streams,
-  which the release runs release-tile-2 and release-fabric-2 judged. The
-  final stages now stream a GDS only when their inputs change, and in a
-  second ``make signoff`` (commit 22b15f4) the hand-off kept the streams
-  that sign-off read.
+- The final stages stream a GDS only when their inputs change, so the
+  hand-off copies the GDS files that sign-off read.
 - The fabric is placed and routed against the tile views that were current
   when its flow started. The manifest says whether those equal the tile views
   handed over. Where they differ, the fabric's Liberty and its sign-off rest

@@ -527,7 +527,10 @@ that the other domain is sure to see it.
        ``localK_ready`` and ``rowR_*_ready`` go low and stay low for the reset
        and at least 16 cycles of their own clock after it ends. The bridges'
        link halves stop and clear with the clk halves and resume only after
-       ``rst_n`` is released.
+       ``rst_n`` is released. The bridges' clk halves raise their ``ready``
+       only after their handshake with the link halves (Twite-MCR
+       specification, Resets), a few cycles after the local ports, and a copy
+       toward a row port accepted before that is discarded.
    * - ``link_rst_n`` alone
      - ``rowR_*_ready`` go low. Flits in the bridge FIFOs in both directions
        are lost. The tables and thresholds keep their contents, the local

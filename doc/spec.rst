@@ -851,7 +851,9 @@ that is static in the mode. A covered path keeps the 1.0 ns bound without the
 clock trees and loses its hold check. The table gives the endpoints whose
 worst setup path each exception bounds instead of the clock period, out of
 30,668 timed endpoints in ``func`` and 21,190 in ``shift``. For the case
-analysis it gives the endpoints that the constant takes out of timing.
+analysis it gives the endpoints that the constant takes out of timing. The
+counts are those of fabric-route-4 (below), whose ``shift`` constraints still
+held ``scan_en`` at 1 and so left 9,474 more endpoints untimed there.
 
 .. list-table::
    :header-rows: 1
@@ -864,8 +866,9 @@ analysis it gives the endpoints that the constant takes out of timing.
      - ``shift``
    * - from ``scan_en``
      - func
-     - held low in ``func``, and reaches only the SE pins of scan flops and
-       clock gates (9,466) and the tiles' ``scan_en`` (8)
+     - held low in ``func`` and timed in ``shift``, where it is a ``clk``
+       input with the 4.0 ns budget. It reaches only the SE pins of scan
+       flops and clock gates (9,466) and the tiles' ``scan_en`` (8)
      - 9,474
      -
    * - from ``quadrant_id``
@@ -898,11 +901,6 @@ analysis it gives the endpoints that the constant takes out of timing.
      - read only once the synchronized count shows them written
      - 20
      - 404
-   * - case analysis ``scan_en`` = 1
-     - shift
-     - shift holds the scan enable high
-     -
-     - 9,474
    * - case analysis ``rst_n`` and ``link_rst_n`` = 1
      - shift
      - the resets stay released while the chains shift
@@ -951,10 +949,11 @@ target holds unchanged at the new grade, including the port budgets in ns
 allocation loop, so the grade comes from the logic within each stage, the Vt
 mix, sizing and placement. The power virus is the exception (below). The
 constraints take the grade's period from the variable ``CLK_PERIOD_PS``. The
-layout of record (release 1.1) is built at 1000 ps, the default, which selects
+layout of record (release 1.2) is built at 1000 ps, the default, which selects
 the fabric's short-branch hold repair (``FABRIC_HOLD_BRANCHES``) and the tile's
 1.0 GHz repair margin and ECO (Vt and sizing, below), and the same layout is
-signed off at both grades; ``CLK_PERIOD_PS=1176`` builds release 1.0's layout.
+signed off at both grades; ``CLK_PERIOD_PS=1176`` selects release 1.0's build
+settings.
 All four levels are signed off on it, and flat timing meets both grades (reset
 into the tiles, below). The attempts and the result are in the run records
 (Speed grade 1.0 GHz: re-timing and global-route trials; make signoff with the
@@ -1141,9 +1140,10 @@ slew limit by the ECO's extraction takes its SLVT twin in place, since
 sign-off's extraction read up to 13% more slew than the ECO's on such nets.
 On the tile of record this split one net (44 loads, 351 ps at its far pins
 before) and swapped 11 drivers. On the layout of record SLVT is 1.0% of
-the tile's cells (269 of 26,212) and 12.0% of the fabric top's (3,528 of
-29,390), and hold at FF is +5.3 ps (tile) and +5.0 ps (fabric) at sign-off
-and +5.0 ps flat (make signoff of the fabric built with hold at its cause).
+the tile's cells (269 of 26,212) and 11.7% of the fabric top's (3,424 of
+29,340), and hold at FF is +5.3 ps (tile) and +4.6 ps (fabric) at sign-off
+and +4.6 ps flat (make signoff with the local stage mended and scan_en timed
+in shift).
 
 Reset into the tiles
 --------------------
@@ -1171,11 +1171,11 @@ SDC alone, and the grade adds no timing exception. On the layout of record
 worked first on the reset pins of tiles 4, 6 and 7, the three below its
 margin, and flat timing at 1.0 ns read the reset paths at +40.3 ps at worst
 (tile 1), where the first 1.0 GHz layout read -12.8 ps (make signoff with
-the reset into the tiles mended). On the layout of record (fabric-route-13)
-they read +49.3 ps (tile 1); flat setup at SS func is +9.8 ps, on a local
-input's port budget path (``local4_peer_ready`` into local stage 4), and
-every class meets (make signoff of the fabric built with hold at its
-cause).
+the reset into the tiles mended). On the layout of record (fabric-route-14)
+they read +39.9 ps (tile 7); flat setup at SS func is +15.1 ps, on a local
+input's port budget path (``local4_in_flit[31]`` into local stage 4), and
+every class meets (make signoff with the local stage mended and scan_en
+timed in shift).
 
 The reset drivers carry dont_touch, which ``global_connect`` honours, so
 their supply pins are put on VDD and VSS by the fabric's ECO with
@@ -1212,20 +1212,23 @@ clock pins, which its setup margin there had replaced. These are margins
 and an order of the flow, not constraints: sign-off, the views and the
 hand-off read the SDC alone.
 
-On the layout of record (fabric-route-13) the top holds 2,137 delay cells,
-119 of them on scan inputs (2,101 before), and flat timing at FF reads hold
-+5.0 ps at worst, beyond the 10 ps of uncertainty, on a link input into a
-bridge (the fabric ECO's floor of 5 ps). The margins by class are: link
-inputs +5.0 ps, the bridges' own scan paths +5.1 ps, inside a tile +5.3 ps
-(the tile's own worst, a scan step between leaves), the local stages'
-scan paths +7.4 ps, the local stages into the tiles +10.2 ps, local inputs
-+17.4 ps, out of the tiles +19.0 ps, local outputs +20.7 ps, tile to tile
-+37.1 ps. The chains' scan wires are longer (routed wire 266,241 um
-against 225,392), and the sign-off power at the virus rose from 100.23 to
-100.69 mW at 850 MHz. Flat setup at 1.0 ns rose from +2.3 to +9.8 ps: the
-worst local input's port budget path now carries one hold cell (119.7 ps
-at SS) where the worst before carried three (330 ps) (make signoff of the
-fabric built with hold at its cause).
+In the first layout built this way (fabric-route-13) the top held 2,137
+delay cells, 119 of them on scan inputs (2,101 before), the chains' scan
+wires lengthened the routed wire from 225,392 to 266,241 um, and the
+sign-off power at the virus rose from 100.23 to 100.69 mW at 850 MHz (make
+signoff of the fabric built with hold at its cause). On the layout of
+record (fabric-route-14) the top holds 2,176 delay cells, and flat timing at
+FF reads hold +4.6 ps at worst, beyond the 10 ps of uncertainty, on a local
+input (``local5_peer_ready`` into local stage 5's ready hold count). The
+margins by class are: local inputs +4.6 ps, link inputs +5.0 ps, the
+bridges' own paths +5.2 ps, the local stages +9.7 ps, the local stages into
+the tiles +12.9 ps, out of the tiles +22.8 ps, local outputs +33.2 ps, tile
+to tile +37.0 ps. Inside a tile the tile's own sign-off reads +5.3 ps, at a
+scan step between leaves. Flat setup at 1.0 ns is +15.1 ps, on a local input's port
+budget path that carries three hold cells (331.7 ps at SS), which the
+repair after the clock tree put on an input net shared with a register
+whose hold it then read short (make signoff with the local stage mended and
+scan_en timed in shift).
 
 The tile's chains are still ordered by leaf position (``SCAN_ORDER_BY_ARRIVAL
 = 0`` in the tile's build). Built whole in arrival order (tile-route-hold-1,

@@ -700,6 +700,33 @@ macros. A dash means the stage does not give the figure.
      - 0
      - 0 (router)
      - not read
+   * - tile-route-22
+     - 076d5b8
+     - tile
+     - GDS at 1.000 ns in ``make signoff`` from a clean checkout; the same
+       ``6_final.odb`` as tile-route-19 (equal SHA-1), layout of record of
+       release 1.2
+     - \+0.0102 (signoff-tile_1ghz-8), +0.0799 (signoff-tile-15)
+     - 0
+     - \+0.0053 (signoff, FF)
+     - 0
+     - 0 (router, 7 passes); 0 (signoff drc)
+     - 3,758.7
+   * - fabric-route-14
+     - 076d5b8
+     - fabric
+     - GDS at 1.000 ns in the same ``make signoff``, with the local stage
+       mended and the flow timing ``scan_en`` as the shift mode does: 2,176
+       delay cells in the top, 53 of them from the ECO; signed off at
+       bf55ab2 on the same database after the first fabric runs failed the
+       crossings listing in shift; layout of record of release 1.2
+     - \+0.0279 (signoff-fabric-14, link_clk), +0.0149
+       (signoff-fabric_1ghz-8, clk); +0.0151 flat at 1.0 ns
+     - 0
+     - \+0.0046 (signoff, FF)
+     - 0
+     - 0 (router, 5 passes); 0 (signoff drc)
+     - 5,772.9
 
 Records
 =======
@@ -730,3 +757,4 @@ Records
 - `make signoff of the layout of record from a clean checkout <make_signoff_6e1069b.rst>`_
 - `Fabric hold at its cause <hold_at_cause.rst>`_
 - `make signoff of the fabric built with hold at its cause <make_signoff_790e5c1.rst>`_
+- `make signoff with the local stage mended and scan_en timed in shift <make_signoff_076d5b8.rst>`_

@@ -7,19 +7,19 @@ fabric,bench_stream_latency_cycles,6
 fabric,bench_virus_busy_pct,100
 fabric,bench_virus_end_ns,2880.8
 fabric,bench_virus_start_ns,524.799
-fabric,cell_area_um2,5773.88
+fabric,cell_area_um2,5772.91
 fabric,core_area_um2,88507.5
 fabric,die_area_um2,90000
 fabric,excepted_endpoints,21132
-fabric,exceptions,17
-fabric,hold_slack_ns,0.005035
+fabric,exceptions,16
+fabric,hold_slack_ns,0.004576
 fabric,max_delays_ns,1
 fabric,period_ns,1.176
-fabric,power_mw,100.694
-fabric,setup_slack_ns,0.031843
-fabric,synth_cells,23627
-fabric,timed_endpoints,51858
-fabric,wire_length_um,266241
+fabric,power_mw,100.69
+fabric,setup_slack_ns,0.027859
+fabric,synth_cells,23609
+fabric,timed_endpoints,61332
+fabric,wire_length_um,261000
 fabric_1ghz,bench_cycles,2530
 fabric_1ghz,bench_escape_vc1_flits,665
 fabric_1ghz,bench_escape_wait_latency_cycles,11
@@ -28,19 +28,19 @@ fabric_1ghz,bench_stream_latency_cycles,6
 fabric_1ghz,bench_virus_busy_pct,100
 fabric_1ghz,bench_virus_end_ns,2456.4
 fabric_1ghz,bench_virus_start_ns,452.403
-fabric_1ghz,cell_area_um2,5773.88
+fabric_1ghz,cell_area_um2,5772.91
 fabric_1ghz,core_area_um2,88507.5
 fabric_1ghz,die_area_um2,90000
 fabric_1ghz,excepted_endpoints,21132
-fabric_1ghz,exceptions,17
-fabric_1ghz,hold_slack_ns,0.005035
+fabric_1ghz,exceptions,16
+fabric_1ghz,hold_slack_ns,0.004576
 fabric_1ghz,max_delays_ns,1
 fabric_1ghz,period_ns,1
-fabric_1ghz,power_mw,117.294
-fabric_1ghz,setup_slack_ns,0.028827
-fabric_1ghz,synth_cells,23627
-fabric_1ghz,timed_endpoints,51858
-fabric_1ghz,wire_length_um,266241
+fabric_1ghz,power_mw,117.264
+fabric_1ghz,setup_slack_ns,0.014851
+fabric_1ghz,synth_cells,23609
+fabric_1ghz,timed_endpoints,61332
+fabric_1ghz,wire_length_um,261000
 tile,bench_hop_latency_cycles,2
 tile,bench_router_gbps,204
 tile,bench_workload_end_ns,1975.09
