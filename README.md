@@ -9,34 +9,46 @@ south, east, west, local) carrying 48-bit single-flit spike packets over
 credit links with a normal and an escape virtual channel, and forks each
 packet to the outputs that its group table names.
 
-![Routed fabric, eight tiles with their bridges and local stages (fabric-route-13, make signoff at commit 790e5c1)](runs/fabric_route_13.png)
+![Routed fabric, eight tiles with their bridges and local stages (fabric-route-14, make signoff at commit 076d5b8)](runs/fabric_route_14.png)
 
-The routed tile of record (tile-route-21, the same database as
-tile-route-18 and tile-route-19): [runs/tile_route_18.png](runs/tile_route_18.png).
+The routed tile of record (tile-route-22, the same database as
+tile-route-18, -19 and -21): [runs/tile_route_18.png](runs/tile_route_18.png).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the design at commit 73208cd. It adds a 1.0 GHz speed grade
-of `clk`: one layout, built at 1.000 ns, is judged by levels `tile` and
-`fabric` at 850 MHz and by `tile_1ghz` and `fabric_1ghz` at 1.0 GHz, on the
-same GDS, netlists and benches. All four levels are SIGNOFF PASS on it, and
-our own checks pass at both grades, flat timing included. `link_clk` stays
-at 1.000 ns and scan shift at 100 MHz.
+Release 1.2 is the design at commit 4652f9d. It mends the local stage,
+which passed flits and escape credits toward a cluster in the two cycles
+after the cluster lowered its `ready`, and times `scan_en` against the 10 ns
+scan clock in the shift mode, setup and hold, which no mode did before. Both
+change the fabric's layout; the tile is unchanged. One layout, built at
+1.000 ns, is judged by levels `tile` and `fabric` at 850 MHz and by
+`tile_1ghz` and `fabric_1ghz` at 1.0 GHz. All four levels are SIGNOFF PASS
+on it, and our own checks pass at both grades. `link_clk` stays at 1.000 ns
+and scan shift at 100 MHz.
 
-The record ([runs/make_signoff_790e5c1.rst](runs/make_signoff_790e5c1.rst))
+The record ([runs/make_signoff_076d5b8.rst](runs/make_signoff_076d5b8.rst))
 is one `make signoff SIGNOFF_RECORD=--record` from a clean checkout of
-790e5c1, alone on the machine, 129 minutes. It built both levels from the
-RTL to GDS, the fabric with hold fixed at its cause (chains that step from
-later clock leaves to earlier ones, and hold repaired to 10 ps; see Hold at
-its cause below): tile-route-21, the same `6_final.odb` as tile-route-19 by
-SHA-1, and fabric-route-13. SIGNOFF PASS at `tile` (signoff-tile-14),
-`tile_1ghz` (signoff-tile_1ghz-7), `fabric` (signoff-fabric-13) and
-`fabric_1ghz` (signoff-fabric_1ghz-7), and every own check passed. 73208cd
-adds that run's `runs/signoff.csv` and IR tables and nothing a build reads.
-`signoff run --release` then passed on all four levels at 73208cd in the
-same folder, each level with a folder of its own: release-tile-7
-(SIGNOFF PASS, 28 checks), release-tile_1ghz-3 (28), release-fabric-8 (29)
-and release-fabric_1ghz-4 (29).
+076d5b8 (157 minutes, with a mutant draw beside it). It built tile-route-22,
+the same `6_final.odb` as tile-route-19 by SHA-1, and fabric-route-14, and
+the tile levels passed (signoff-tile-15, signoff-tile_1ghz-8). The fabric
+levels failed one check, the listing of crossings, on the reset leaves'
+paths into the other bridge half, which exist in shift now that `scan_en` is
+free there, and our flat timing read -17.5 ps at 1.0 GHz on a local input
+because it counted the port budgets from the mean of every register, the
+tiles' included, 32.6 ps later than the fabric's own registers that the
+specification and sign-off use. bf55ab2 lists those crossings in shift and
+has flat timing take sign-off's reference; nothing a build reads changed.
+On the same databases, signoff-fabric-14 and signoff-fabric_1ghz-8 are
+SIGNOFF PASS at bf55ab2, and flat timing, the per-tile IR check and the
+hand-off passed again. 4652f9d adds those runs' `runs/signoff.csv` and IR
+tables with the documents of the new layout, and nothing a build reads.
+`signoff run --release` then passed on all four levels at
+4652f9d, each level with a folder of its own: release-tile-8 (SIGNOFF PASS, 28 checks), release-tile_1ghz-4 (28), release-fabric-9 (29) and release-fabric_1ghz-5 (29).
+
+Release 1.1 was the design at commit 73208cd (tile-route-21 and
+fabric-route-13, [runs/make_signoff_790e5c1.rst](runs/make_signoff_790e5c1.rst);
+release runs release-tile-7, release-tile_1ghz-3, release-fabric-8 and
+release-fabric_1ghz-4, all SIGNOFF PASS).
 
 The first layout of release 1.1 (tile-route-19 and fabric-route-11, release
 commit 14fcf6f, release runs release-tile-6, release-tile_1ghz-2,
@@ -45,7 +57,7 @@ tile and a fabric whose hold repair put a delay cell on most scan steps
 ([runs/make_signoff_9e66923.rst](runs/make_signoff_9e66923.rst)); one clean
 `make signoff` of 6e1069b built it again byte for byte
 ([runs/make_signoff_6e1069b.rst](runs/make_signoff_6e1069b.rst)).
-`FABRIC_HOLD_AT_CAUSE=0` still builds it.
+`FABRIC_HOLD_AT_CAUSE=0` selects that build's settings, on the current RTL.
 
 The layout before it, from one clean `make signoff` at 05eef88
 (tile-route-18 and fabric-route-9, release runs at c222dc6 all PASS;
@@ -55,14 +67,16 @@ from the top's leaves into tile 0. An earlier record of release 1.1, at
 commit f9d54bd, judged release 1.0's layout (built at 1176 ps) at both
 grades, with the 1.0 GHz levels OPEN
 ([runs/make_signoff_0a13767.rst](runs/make_signoff_0a13767.rst)).
-`CLK_PERIOD_PS=1176` still builds release 1.0's layout.
+`CLK_PERIOD_PS=1176` selects release 1.0's build settings, on the current
+RTL; release 1.0's own layout builds from its commit.
 
 Release 1.0 was the design at commit 6dc9059, signed off at 850 MHz by one
 `make signoff` from a clean checkout (159 minutes, signoff-tile-6 and
 signoff-fabric-5, release runs release-tile-2 and release-fabric-2;
 [runs/make_signoff_6dc9059.rst](runs/make_signoff_6dc9059.rst)), and again
 from 22b15f4 ([runs/make_signoff_22b15f4.rst](runs/make_signoff_22b15f4.rst)).
-The RTL is frozen at commit ed85924.
+The RTL was frozen at commit ed85924 until the local stage's mend in
+3b841b1.
 
 ## Speed grade 1.0 GHz
 
@@ -107,18 +121,19 @@ from later clock leaves to earlier ones, hold is repaired to 10 ps beyond
 the SDC's 10 ps of hold uncertainty, the tiles' early arcs are derated 0.87
 in the flow only so that paths out of the tiles keep their margin, and the
 flow keeps the SDC's hold uncertainty at the tiles' clock pins. In
-fabric-route-13 the top holds 2,137 delay cells, 119 of them on scan
-inputs (2,101 before); flat hold at FF is +5.0 ps at worst (a link input,
-the ECO's floor), beyond the 10 ps of uncertainty, and flat setup at
-1.0 ns rose from +2.3 to +9.8 ps. The tile's chains are still ordered by
-position (see Open).
+fabric-route-13 the top held 2,137 delay cells, 119 of them on scan
+inputs (2,101 before), and flat setup at 1.0 ns rose from +2.3 to +9.8 ps.
+In fabric-route-14, the layout of record, the top holds 2,176, and flat
+hold at FF is +4.6 ps at worst (a local input), beyond the 10 ps of
+uncertainty. The tile's chains are still ordered by position (see Open).
 
 ## Targets and results
 
 Figures of the layout of record come from the make signoff of the record,
-at 790e5c1 (signoff-tile-14, signoff-tile_1ghz-7, signoff-fabric-13,
-signoff-fabric_1ghz-7 and the own checks of the same run), unless the Run
-column says otherwise. The tile's figures are those of the earlier records
+at 076d5b8 (signoff-tile-15, signoff-tile_1ghz-8 and the layout's own
+checks), and from the fabric runs on the same databases at bf55ab2
+(signoff-fabric-14, signoff-fabric_1ghz-8, flat timing and the per-tile IR),
+unless the Run column says otherwise. The tile's figures are those of the earlier records
 too, since the tile's database is the same. Both columns judge the same
 layout; limits that differ by grade are given for both.
 
@@ -128,24 +143,24 @@ layout; limits that differ by grade are given for both.
 | Hop latency without contention | at most 5 cycles | 2 cycles | 2 cycles | tile_tb test=latency |
 | Cluster stream through the local stage | 1.0 flit per cycle | 1.000 | 1.000 | fabric_tb test=stream |
 | Power virus | every connected output busy every cycle, every payload bit toggled | 0 idle output-cycles of 64,000; every payload bit inverted at all 12 exits | the same while link_clk is not slower than clk; otherwise flows through a row port run at the link rate | fabric_tb test=virus |
-| Tile outline | at most 6,912 um2 | 83.106 x 83.160 um, 6,911.1 um2 | same layout | tile-route-21 |
-| Fabric outline | at most 90,000 um2 | 450 x 200 um, 90,000 um2, bumps centred | same layout | fabric-route-13 |
-| Tile cells | 52,000 ceiling (26,000 planned) | 23,286 logic cells, 3,966 flops | same layout | signoff-tile-14 |
-| Tile routing, DRC, LVS | clean | 0 router violations after 7 passes and the ECO stage; no DRC marker outside the stock classes; LVS clean | the same | tile-route-21, tile runs |
+| Tile outline | at most 6,912 um2 | 83.106 x 83.160 um, 6,911.1 um2 | same layout | tile-route-22 |
+| Fabric outline | at most 90,000 um2 | 450 x 200 um, 90,000 um2, bumps centred | same layout | fabric-route-14 |
+| Tile cells | 52,000 ceiling (26,000 planned) | 23,286 logic cells, 3,966 flops | same layout | signoff-tile-15 |
+| Tile routing, DRC, LVS | clean | 0 router violations after 7 passes and the ECO stage; no DRC marker outside the stock classes; LVS clean | the same | tile-route-22, tile runs |
 | Tile setup at SS, hold at FF | not negative | +79.9 ps, +5.3 ps | +10.2 ps, +5.3 ps | tile runs |
 | Tile slew, capacitance | within the Liberty limits | met | met | tile runs |
 | Tile clock skew, clock pin slew | 80 ps, 60 ps at TT | 29.1 ps (sign-off), 35.1 ps at SS and 27.0 ps at FF (own script); slew at most 27.0 ps | the same | tile runs, tile-clock-check |
-| SLVT share | at most 35% | tile 1.0% (269 of 26,212 cells), fabric top 12.0% (3,528 of 29,390) | same layout | slvt-share |
+| SLVT share | at most 35% | tile 1.0% (269 of 26,212 cells), fabric top 11.7% (3,424 of 29,340) | same layout | slvt-share |
 | Tile power at the workload, SS | none | 10.29 mW | 12.03 mW | tile runs |
 | Tile static IR drop at virus power | 0.64% (0.8% at 1.25 times) | 0.413% worst rail | 0.484% worst rail | tile runs |
-| Fabric routing, DRC, LVS | clean | 0 router violations after 7 passes and the ECO stage; no DRC marker outside the stock classes; LVS clean | the same | fabric-route-13, fabric runs |
-| Fabric setup and hold, tiles as Liberty views | not negative | setup +31.8 ps at SS (link_clk), hold +5.0 ps at FF, in func and shift | setup +28.8 ps (clk); hold +5.0 ps | fabric runs |
-| Fabric flat timing (every tile by its netlist and SPEF) | not negative | setup +31.8 ps at SS func, hold +5.0 ps at FF and +25.4 ps at SS, in both modes | setup +9.8 ps at SS func (a local input's port budget); reset into the tiles +49.3 ps; hold as at 850 MHz | flat-timing |
+| Fabric routing, DRC, LVS | clean | 0 router violations after 5 passes and the ECO stage; no DRC marker outside the stock classes; LVS clean | the same | fabric-route-14, fabric runs |
+| Fabric setup and hold, tiles as Liberty views | not negative | setup +27.9 ps at SS (link_clk), hold +4.6 ps at FF, in func and shift; scan_en in shift: setup +4,877.8 ps, hold +22.9 ps | setup +14.9 ps (clk, a local input); hold +4.6 ps | fabric runs |
+| Fabric flat timing (every tile by its netlist and SPEF) | not negative | setup +27.9 ps at SS func, hold +4.6 ps at FF and +27.7 ps at SS, in both modes | setup +15.1 ps at SS func (a local input's port budget); reset into the tiles +39.9 ps; hold as at 850 MHz | flat-timing |
 | Tile to tile through the channel, flat (port split) | not negative | +320.0 ps | +144.0 ps | flat-timing |
-| Fabric clock skew, flat | 100 ps | clk 80.8 ps at SS, 59.6 ps at FF; link_clk 37.3 ps and 32.3 ps | the same | flat-timing |
-| Fabric power at the virus, SS | none | 100.69 mW (each tile at its run's 10.29 mW); flat 88.01 mW, sustained workload 76.54 mW | 117.29 mW (12.03 mW a tile); flat 102.32 mW, sustained 88.83 mW | fabric runs, fabric-power |
-| Fabric static IR drop of the top | 1.76% at virus power | 1.147% worst rail | 1.340% worst rail (VDD at u_tile4) | fabric runs |
-| Static IR drop at 1.25 times virus power, each placed tile | 3% a rail | VDD 1.931% (u_tile4), VSS 1.764% (u_tile7); the top's own cells at most 1.064% | VDD 2.257% (u_tile4), VSS 2.064% (u_tile7); top's own cells at most 1.246% | ir-tiles ([doc/ir_drop.rst](doc/ir_drop.rst)) |
+| Fabric clock skew, flat | 100 ps | clk 84.9 ps at SS, 58.8 ps at FF; link_clk 63.0 ps and 43.6 ps | the same | flat-timing |
+| Fabric power at the virus, SS | none | 100.69 mW (each tile at its run's 10.29 mW); flat 88.09 mW, sustained workload 76.65 mW | 117.26 mW (12.03 mW a tile); flat 102.38 mW, sustained 88.94 mW | fabric runs, fabric-power |
+| Fabric static IR drop of the top | 1.76% at virus power | 1.146% worst rail | 1.339% worst rail (VDD at u_tile4) | fabric runs |
+| Static IR drop at 1.25 times virus power, each placed tile | 3% a rail | VDD 1.930% (u_tile4), VSS 1.764% (u_tile7); the top's own cells at most 1.065% | VDD 2.256% (u_tile4), VSS 2.063% (u_tile7); top's own cells at most 1.246% | ir-tiles ([doc/ir_drop.rst](doc/ir_drop.rst)) |
 | Scan shift | every chain shifts | tile 4 chains over 1,248 cycles; fabric 36 chains over 3,017 cycles | scan shift stays at 100 MHz | scan-tile, scan-fabric |
 
 The DRC deck ran on the windows that sign-off draws, and ASAP7 has no LVS
@@ -156,33 +171,50 @@ extracting devices. Run records are in [runs/](runs/runs.rst).
 
 Closed:
 
-- Release 1.1 at both grades: the four levels SIGNOFF PASS on the layout of
+- Release 1.2 at both grades: the four levels SIGNOFF PASS on the layout of
   record, the own checks of both grades passing, flat timing at 1.0 ns
   included, the hand-off written and read back, and the release runs, as
-  above. `runs/signoff.csv` holds the figures of the run of record at each
+  above. `runs/signoff.csv` holds the figures of the runs of record at each
   level and grade. `signoff/pending` is empty.
+- The local stage loads a register toward a side only while that side's
+  direction is up, so from the cycle after a cluster lowers `ready` no flit
+  or credit pulse leaves toward it (Twite-MCR interface, Credit links, L2).
+  The fabric bench's `cluster_drop` run (`make bench-extra`, in `make
+  check`) drops each local port's cluster twice under traffic on both VCs;
+  with the stage of release 1.1 it fails (32 flits and 7 escape credit
+  pulses after a fall), and it passes on the mended stage.
+- `scan_en` is timed in `shift` against the 10 ns scan clock like the other
+  `clk` inputs (4.0 ns budget, minimum 0): sign-off reads +4,877.8 ps of
+  setup and +22.9 ps of hold over its 9,474 endpoints, the tiles' pins
+  included, and flat timing times it into the tiles' own registers. The flow
+  repairs its hold as shift sees it (`flow/fabric/scan_enable_hold.tcl`).
+  The integration notes give the window in which it may change (Scan).
+- Flat timing counts the port budgets from the fabric's own registers, as
+  sign-off and the specification do (it took the mean over the tiles'
+  registers too, 32.6 ps later at SS).
 - Flat timing at 1.0 ns: the reset from the top's leaves into the tiles,
-  -12.8 ps on fabric-route-9, reads +49.3 ps at worst; the fabric's flow
+  -12.8 ps on fabric-route-9, reads +39.9 ps at worst; the fabric's flow
   sees every path into a tile with a margin for what the tile's Liberty
   view leaves out (specification, Reset into the tiles).
 - The tile's slew misses at 1.0 GHz, by the ECO's load split and driver Vt
   swaps, which move no wire but the split net's and those over its new cell.
 - `make signoff` from a clean checkout builds the layout of record and its
-  figures (790e5c1, 129 minutes on 15 cores); the first layout of release
-  1.1 was built again byte for byte the same way (6e1069b, 133 minutes).
+  figures (076d5b8, 157 minutes on 15 cores with a mutant draw beside it;
+  the fabric's two levels and the checks on them were run again at bf55ab2
+  on the same databases, see Release 1.2); the first layout of release 1.1
+  was built again byte for byte the same way (6e1069b, 133 minutes).
 - Flat hold at FF at its cause in the fabric top: the chains step from later
   clock leaves to earlier ones, and hold is repaired to 10 ps instead of 15
   beyond the SDC's uncertainty, so that a step within one clock leaf (14.8
-  ps by itself) needs no delay cell; the top holds
-  2,137 delay cells (119 on scan inputs) where it held 4,068 (2,101), and
-  flat setup at 1.0 ns gained 7.5 ps. Flat hold at FF is +5.0 ps at worst,
-  beyond the SDC's 10 ps of hold uncertainty, on a link input
-  (row0_east_in_valid), at the ECO's 5 ps floor (+5.3 ps on the first
-  layout of release 1.1, +3.6 ps on release 1.0's). By class at FF: link
-  inputs +5.0 ps, the bridges' own scan paths +5.1 ps, the local stages
-  +7.4 ps, the local stage into the tiles (release 1.0's worst) +10.2 ps,
-  out of the tiles +19.0 ps, tile to tile +37.1 ps; inside tile 1 a scan
-  step stays at +5.3 ps, the tile's own hold (see Open).
+  ps by itself) needs no delay cell; fabric-route-13 held
+  2,137 delay cells (119 on scan inputs) where fabric-route-11 held 4,068
+  (2,101), and fabric-route-14 holds 2,176. Flat hold at FF is +4.6 ps at
+  worst, beyond the SDC's 10 ps of hold uncertainty, on a local input
+  (local5_peer_ready into local stage 5's ready hold count). By class at FF
+  on fabric-route-14: local inputs +4.6 ps, link inputs +5.0 ps, the
+  bridges' own paths +5.2 ps, the local stages +9.7 ps, the local stage into
+  the tiles +12.9 ps, out of the tiles +22.8 ps, tile to tile +37.0 ps; the
+  tile's own hold is +5.3 ps (see Open).
 - Release 1.0, and `make signoff` with the final stages guarded from a clean
   checkout of 22b15f4 ([runs/make_signoff_22b15f4.rst](runs/make_signoff_22b15f4.rst)).
 - Specification, interface, design review (with rows G1 to G3 of the 1.0 GHz
@@ -190,13 +222,15 @@ Closed:
   capacitance and Elmore delay) and the IR drop document with both grades, in
   `doc/`. The design review gives every R, S and G case with the test or run
   that covers it and its result.
-- RTL of every unit at full size, one module per file, in `rtl/`, frozen at
-  commit ed85924.
+- RTL of every unit at full size, one module per file, in `rtl/`; the
+  local stage's mend (3b841b1) is its only change since commit ed85924.
 - Reference model (`model/twite_ref.py`), case generators and self-checking
   benches for both levels, with 100% of lines and branches covered and the
   mutant draws passing at both levels in CI and sign-off. The fabric's
   survivor is proved equivalent ([runs/fabric_mutants.rst](runs/fabric_mutants.rst)).
-  The benches are locked for this job and unchanged.
+  The fabric bench gained the `cluster_drop` test; the sign-off's list of
+  runs is full at twelve, so `make bench-extra` runs it, with the sustained
+  workload.
 - The power stimuli: the tile's workload inverts every payload bit of every
   flit on all five inputs and keeps every output busy, and the fabric's virus
   keeps every connected tile output busy in every cycle of its window with
@@ -259,7 +293,7 @@ These limits and weaknesses are known:
   structural (S1, R3), ready_pulse covers the local ports only (S5), and the
   fabric floorplan check has no test with an undriven input (R8). The list
   and the reasons are in the design review.
-- The fabric's own logic is 22,025 cells at sign-off (23,627 at synthesis),
+- The fabric's own logic is 22,003 cells at sign-off (23,609 at synthesis),
   just above the planned 22,000 (the sign-off size bar of 33,000 holds).
 - The ECO's own extraction read up to 13% less slew than sign-off's on the
   tile's long select nets, so its slew margins (5% for the split, 15% for
@@ -270,9 +304,23 @@ These limits and weaknesses are known:
   timing did on the reset (+67.1 against -12.8 ps on fabric-route-9). The
   fabric's flow carries a 90 ps margin for it; flat timing is the check
   that binds such paths.
-- Flat setup at 1.0 ns is +9.8 ps, on a local input's port budget path
-  into local stage 4 (local4_peer_ready; the fabric's own sign-off reads
-  +28.8 ps there), and 119.7 ps of it at SS is one hold delay cell.
+- Flat setup at 1.0 ns is +15.1 ps (sign-off +14.9 ps), on a local input's
+  port budget path (local4_in_flit[31] into local stage 4's holding
+  register), and three hold delay cells take 331.7 ps of it at SS. The
+  repair at the clock tree put them on the input net that the stage's output
+  register shares, whose hold at FF reads +47.6 ps once routed (the flow's
+  extraction); no stage of
+  the flow takes a surplus hold cell out again.
+- `cluster_drop` excuses every flit of the two clusters around a drop for
+  about 160 cycles, as `ready_pulse` does, so a flit lost outside the
+  drop's own window would not be seen there; it allows a flit already
+  registered in the cycle of the fall, checks only what leaves toward the
+  cluster at the fabric's ports (not the credits toward the tile), and
+  drops `ready` for 20 cycles only, with fixed traffic.
+- In `shift`, `scan_en` is timed against `clk`, and the `link_clk`
+  registers' scan enables against the same edge, so the timing holds only
+  if both scan clocks rise together at the pins, as the integration notes
+  ask.
 - In the build of release 1.1's first layout the flow's setup margin on
   the tiles' clock pins, a pin uncertainty, also replaced the SDC's 10 ps
   of hold uncertainty there with none, so that fabric's repair timed hold
@@ -331,7 +379,7 @@ Other targets:
 | `make fabric-cts`, `make fabric-grt`, `make fabric-route`, `make fabric-eco`, `make fabric-final`, `make fabric-views`, `make fabric-pictures` | the fabric's later stages, its views and its layout picture |
 | `make tile-clock-check`, `make slvt-share`, `make flat-timing`, `make ir-tiles`, `make port-toggles` | skew, SLVT share, flat timing, per-tile IR against the specification, and the toggle rates at every placed tile's ports against the tile's own power run |
 | `make tile-views-commit` | copies the tile's abstract and Liberty from `make tile-views` into `flow/tile/views` |
-| `make signoff` | both levels to GDS, the sign-off command on all four levels (both grades), our own checks at both grades and the hand-off (129 minutes on 15 cores from a clean checkout of 790e5c1, outside CI; it needs about 30 GB of memory while both levels route, so two at once do not fit in 47 GB) |
+| `make signoff` | both levels to GDS, the sign-off command on all four levels (both grades), our own checks at both grades and the hand-off (157 minutes on 15 cores from a clean checkout of 076d5b8 with a mutant draw beside it, 129 minutes alone at 790e5c1, outside CI; it needs about 30 GB of memory while both levels route, so two at once do not fit in 47 GB) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`, read back, with `MANIFEST.txt` |
 | `make ir-report` | regenerates the tables of `doc/ir_drop.rst` from both sign-off runs |
 | `make fabric-pin-report` | pin groups and wire by layer of the routed fabric, for the integration notes |
