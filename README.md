@@ -360,8 +360,9 @@ in 59 minutes at 765d027 (the tile flow at 1.0 GHz) at nice 19 beside the
 make signoff of the run of record, in 15 minutes at 0baeb3d beside the
 fabric's two release runs, and in 34 minutes at 9e66923 at nice 19 beside
 the second make signoff of the record, in 17 minutes at 2c4f56b
-beside a detailed route of the fabric, and in 16 minutes at 05fbc5c beside
-a detailed route of the tile.
+beside a detailed route of the fabric, in 16 minutes at 05fbc5c beside
+a detailed route of the tile, and in 20 minutes at 4652f9d, the first with
+`make bench-extra`, at nice 19 beside the fabric's two release runs.
 
 Other targets:
 
